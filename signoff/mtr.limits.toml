@@ -1,6 +1,6 @@
 kind = "block"
 kit = "asap7"
-cells = 100000
+cells = 50000
 
 [limits]
 ir_drop_pct = 3
@@ -78,3 +78,10 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# OUTLINE, FIXED AT RTL FREEZE
+# 139.428 x 93.960 um, 52% utilization at synthesis
+[[goal]]
+figure = "die_area_um2"
+min = 13090
+max = 13101
