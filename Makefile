@@ -18,7 +18,7 @@ STACK_TECH_LEF := $(STACK_DIR)/lef/asap7_tech_1x_201209.lef
 SYNTH_DIR := $(BUILD)/synth
 SYNTH_NETLIST := $(SYNTH_DIR)/mtr.v
 EQUIV_DIR := $(BUILD)/equiv
-VIEWS_LIB := $(BUILD)/views/fakeregfile_128x64.lib
+MACRO_LIB := $(BUILD)/macro/fakeregfile_128x64.lib
 FUNC_SDC := constraints/mtr_func.sdc
 SHIFT_SDC := constraints/mtr_shift.sdc
 SIGNOFF_CONFIG := signoff/mtr.toml
@@ -80,11 +80,11 @@ $(SYNTH_NETLIST): $(STAMP_DIR)/synth.sha
 
 synth: $(SYNTH_NETLIST)
 
-# SIGN-OFF VIEWS
-$(STAMP_DIR)/views.sha: FORCE
+# MACRO TIMING VIEW FOR SIGN-OFF
+$(STAMP_DIR)/macro_lib.sha: FORCE
 	$(call stamp,sha256sum scripts/macro_views.py $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib)
 
-$(VIEWS_LIB): $(STAMP_DIR)/views.sha
+$(MACRO_LIB): $(STAMP_DIR)/macro_lib.sha
 	python3 scripts/macro_views.py $(KIT_DIR)/lib/NLDM/fakeregfile_128x64.lib $@
 
 # UNIT BENCHES
@@ -115,7 +115,7 @@ unit:
 bench:
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/bench -j $(THREADS)
 
-early: $(EARLY_INPUT) $(VIEWS_LIB) $(STACK_TECH_LEF)
+early: $(EARLY_INPUT) $(MACRO_LIB) $(STACK_TECH_LEF)
 	signoff run $(SIGNOFF_CONFIG) --early $(EARLY_INPUT) --out $(BUILD)/signoff/early -j $(THREADS)
 
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
@@ -130,7 +130,7 @@ ci: tools-present unit bench check-stack-fault layout check-floorplan check-floo
 # the record of the main figures after a change that moves them.
 SIGNOFF_FLAGS ?=
 
-signoff: gds $(VIEWS_LIB) $(STACK_TECH_LEF)
+signoff: gds $(MACRO_LIB) $(STACK_TECH_LEF)
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mtr -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # POWER FEED POINTS

@@ -29,7 +29,7 @@ sdc = ["constraints/mtr_shift.sdc"]
 [[macro]]
 name = "fakeregfile_128x64"
 lef = "$FLOW_HOME/platforms/asap7/lef/fakeregfile_128x64.lef"
-lib = { typical = "build/views/fakeregfile_128x64.lib" }
+lib = { typical = "build/macro/fakeregfile_128x64.lib" }
 model = ["macros/fakeregfile_128x64.sv"]
 
 # SCAN
