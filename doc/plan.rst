@@ -236,11 +236,10 @@ Synthesis keeps the gates, and the clock-gate latches are not scan cells.
 Floorplan and clocking
 ----------------------
 
-The core is a rectangle of 1.5:1 with the long side south, sized so that the synthesized cells and the macros fill 52% of it.
-The die adds four rows (1.08 um) on the west, north and east sides. On the south side the margin grows by whole rows until the macros, flush with the north edge of the core, have their pins on the tracks of their layer, which took six rows (1.62 um) in run place-1.
-The outline is fixed at RTL freeze.
+The core is a rectangle of about 1.5:1 with the long side south, in which the synthesized cells and the macros fill 52%.
+The outline was fixed at RTL freeze and is given as numbers in the flow's settings (see "Area and outline" under "Sizes and margins"). The floorplan stage reports the utilization that results and stops if the macros or the rows no longer fit.
 
-- Lanes are vertical columns of equal width, lane 0 at the west, in pin order.
+- Lanes are vertical columns of about equal width, lane 0 at the west, in pin order. Each boundary between columns moves by whole sites from the even split until the pin edges of both macros beside it lie at least 16 nm from every M5 track. A via on an M5 track just inside a pin edge would bring M4 within spacing of the macro's supply bars, 24 nm behind its pins.
 - Each lane's two macros stand at the north edge of its column, flush with the core edge. The state macro is at the west side facing east (MY) and the configuration macro at the east side facing west (R0), so both pin edges face the channel between them. Macros of neighbouring lanes stand back to back.
 - Each macro has a halo of 2.16 um on its pin side and 1.08 um below, which leaves room for the pins' escape and for hold buffers on the macro inputs.
 - A lane's logic fills the channel between its macros and the column below them. Requests are registered by the pins (IN) and again by the macros (AD), and results come back south through UP and OUT. No lane signal crosses another lane's column.
@@ -321,10 +320,15 @@ At 52% the core is (7,000 + 2,250) / 0.52 = 17,800 um2, which at 1.5:1 is about 
 Each lane column is then about 41 um wide, with a channel of 24.5 um between its macros and 76 um of full column below them.
 
 The design came out at about half that size.
-A lane synthesized to about 5,000 logic cells where we estimated 9,500, so even five lanes reach only half of the 50,000 logic cells that the size rule aims at.
-The average cell is close to the estimate (0.148 um2), so the shortfall is in the count of cells.
-We neither pad the design nor cut function to reach the size.
-The measured outline follows from the same 52% rule: (3,705.1 + 2,809.0) / 0.52 = 12,527 um2 of core.
+A lane synthesized to about 5,000 logic cells where we estimated 9,500, and the average cell is close to the estimate (0.148 um2), so the difference is in the count of cells.
+The planned size is therefore about 5,000 logic cells a lane and about 25,000 at five lanes, as measured in run synth-1 (24,992 logic cells).
+We neither pad the design nor cut function to reach a size.
+
+The outline follows from the same 52% rule: (3,705.1 + 2,809.0) / 0.52 = 12,527 um2 of core, 137.268 x 91.260 um at 1.5:1, and four rows (1.08 um) of margin on the west, north and east sides.
+On the south side the margin grew by whole rows until the macros, flush with the north edge of the core, had their pins on the M4 tracks, which took six rows (1.62 um).
+That gave the die of run place-1, 139.428 x 93.960 um, which is now frozen.
+Within it, the core ends two sites (0.108 um) short of the place-1 core on the east side, so that lane 4's configuration macro, flush with that edge, has its pin edge clear of the M5 tracks.
+The frozen core is 137.160 x 91.260 um from (1.080, 1.620) to (138.240, 92.880), and the synthesized cells and macros of run synth-1 fill 52.04% of it.
 
 .. list-table::
    :header-rows: 1
@@ -352,11 +356,11 @@ The measured outline follows from the same 52% rule: (3,705.1 + 2,809.0) / 0.52 
      - synth-1
    * - Core
      - 165 x 110 um
-     - 137.268 x 91.260 um (aspect 1.504)
+     - 137.268 x 91.260 um (aspect 1.504) in place-1, frozen at 137.160 x 91.260 um (aspect 1.503)
      - place-1
    * - Die
      - 167 x 112 um (core plus 1.08 um a side)
-     - 139.428 x 93.960 um
+     - 139.428 x 93.960 um, frozen
      - place-1
    * - Lane column, channel between macros, column below them
      - 41, 24.5 and 76 um
@@ -364,7 +368,7 @@ The measured outline follows from the same 52% rule: (3,705.1 + 2,809.0) / 0.52 
      - place-1
    * - Utilization of the core
      - 52% at synthesis
-     - 52.0% at synthesis, 57% after placement with repair
+     - 52.0% at synthesis, 57% after placement with repair (place-1); 52.04% at synthesis in the frozen core
      - place-1
 
 Pins
