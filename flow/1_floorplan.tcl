@@ -14,6 +14,7 @@ bar_cells
 
 # AREA AT SYNTHESIS
 set block [ord::get_db_block]
+set tech [ord::get_db_tech]
 set cell_area 0.0
 set macro_area 0.0
 set macros {}
@@ -30,9 +31,7 @@ foreach inst [$block getInsts] {
     set cell_area [expr {$cell_area + $area}]
   }
 }
-set core_area [expr {($cell_area + $macro_area) / $core_utilization}]
-puts [format "synthesis: cells %.1f um2, %d macros %.1f um2, core target %.1f um2" \
-  $cell_area [llength $macros] $macro_area $core_area]
+puts [format "synthesis: cells %.1f um2, %d macros %.1f um2" $cell_area [llength $macros] $macro_area]
 
 # MACROS BY LANE
 set lanes [dict create]
@@ -66,74 +65,95 @@ if {$valid_bits != $lane_count} {
   error "$lane_count lanes of macros but $valid_bits request ports"
 }
 
-# CORE SIZE
-# The macros stand flush with the top of the core, and their pins must land on
-# the tracks of their pin layer. The core is a whole number of rows, so the
-# bottom margin grows by whole rows until the top of the core puts the macro
-# pins on track.
+# OUTLINE
+initialize_floorplan -site $site_name -die_area $die_box -core_area $core_box
+source $platform_dir/openRoad/make_tracks.tcl
+set units [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+if {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ne [lmap value $core_box {dbu $value}]} {
+  error "core came out as [ord::get_core_area], not $core_box"
+}
+set core_width [$core dx]
+set core_height [$core dy]
+set utilization [expr {($cell_area + $macro_area) / ([microns $core_width] * [microns $core_height])}]
+puts [format "core %.3f x %.3f um at %.3f %.3f, aspect %.4f, utilization at synthesis %.4f" \
+  [microns $core_width] [microns $core_height] [microns [$core xMin]] [microns [$core yMin]] \
+  [expr {double($core_width) / $core_height}] $utilization]
+
+# The macros stand flush with the top of the core in one row, so the row of
+# them must fit the core, and their M4 pins must land on M4 tracks.
 set site [[[ord::get_db] findMaster $tap_cell] getSite]
 set row_height [$site getHeight]
 set site_width [$site getWidth]
-set units [$block getDbUnitsPerMicron]
-set margin [dbu $core_margin]
+if {$core_height % $row_height != 0 || $core_width % $site_width != 0} {
+  error "the core box is not a whole number of rows and sites"
+}
 set macro_master_db [[lindex $macros 0] getMaster]
 set macro_width [$macro_master_db getWidth]
 set macro_height [$macro_master_db getHeight]
+if {2 * $lane_count * $macro_width > $core_width || $macro_height > $core_height} {
+  error "[llength $macros] macros do not fit a core of [ord::get_core_area]"
+}
 foreach mterm [$macro_master_db getMTerms] {
   if {[$mterm getSigType] eq "SIGNAL"} {
     set pin_box [lindex [[lindex [$mterm getMPins] 0] getGeometry] 0]
     break
   }
 }
-set macro_pin_layer [[$pin_box getTechLayer] getName]
-set macro_pin_offset [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-set height_target [expr {sqrt($core_area / $core_aspect)}]
-set width_target [expr {$core_aspect * $height_target}]
-initialize_floorplan -site $site_name \
-  -die_area [list 0 0 [expr {$width_target + 2 * $core_margin}] [expr {$height_target + 2 * $core_margin}]] \
-  -core_area [list $core_margin $core_margin [expr {$width_target + $core_margin}] [expr {$height_target + $core_margin}]]
-source $platform_dir/openRoad/make_tracks.tcl
-set track_y [[$block findTrackGrid [[ord::get_db_tech] findLayer $macro_pin_layer]] getGridY]
-set track_origin [lindex $track_y 0]
-set track_step [expr {[lindex $track_y 1] - [lindex $track_y 0]}]
-
-set rows [expr {round($height_target * $units / $row_height)}]
-set core_height [expr {$rows * $row_height}]
-set bottom $margin
-while {($bottom + $core_height - $macro_height + $macro_pin_offset - $track_origin) % $track_step != 0} {
-  incr bottom $row_height
-  if {$bottom > $margin + $track_step * $row_height} {
-    error "no bottom margin puts the macro pins on $macro_pin_layer tracks"
-  }
+if {[$pin_box xMin] != 0} {
+  error "$macro_master has its pins off its west edge"
 }
-set core_width [expr {round($core_area * $units * $units / $core_height / $site_width) * $site_width}]
-set core_box [list $margin $bottom [expr {$margin + $core_width}] [expr {$bottom + $core_height}]]
-set die_box [list 0 0 [expr {$core_width + 2 * $margin}] [expr {$bottom + $core_height + $margin}]]
-initialize_floorplan -site $site_name \
-  -die_area [lmap value $die_box {microns $value}] \
-  -core_area [lmap value $core_box {microns $value}]
-source $platform_dir/openRoad/make_tracks.tcl
-set core [$block getCoreArea]
-if {[list [$core xMin] [$core yMin] [$core xMax] [$core yMax]] ne $core_box} {
-  error "core came out as [ord::get_core_area], not [lmap value $core_box {microns $value}]"
+set macro_pin_layer [$tech findLayer [[$pin_box getTechLayer] getName]]
+set pin_tracks_y [[$block findTrackGrid $macro_pin_layer] getGridY]
+set macro_y [expr {[$core yMax] - $macro_height}]
+set pin_y [expr {$macro_y + ([$pin_box yMin] + [$pin_box yMax]) / 2 - [lindex $pin_tracks_y 0]}]
+if {$pin_y % ([lindex $pin_tracks_y 1] - [lindex $pin_tracks_y 0]) != 0} {
+  error "the core top puts the macro pins off the [$macro_pin_layer getName] tracks"
 }
-puts [format "core %.3f x %.3f um at %.3f %.3f, aspect %.4f, utilization at synthesis %.4f" \
-  [microns $core_width] [microns $core_height] [microns $margin] [microns $bottom] \
-  [expr {double($core_width) / $core_height}] \
-  [expr {($cell_area + $macro_area) / ([microns $core_width] * [microns $core_height])}]]
 
 set_routing_layers -signal $signal_layers -clock $clock_layers
 
 # MACRO PLACEMENT
-# Lane columns split the core evenly. The state macro stands at the west of its
-# column facing east (MY), the configuration macro at the east facing west (R0),
-# so neighbouring lanes' macros stand back to back.
-set columns {}
-for {set lane 0} {$lane <= $lane_count} {incr lane} {
-  lappend columns [expr {$margin + round($lane * $core_width / double($lane_count) / $site_width) * $site_width}]
+# Lane columns split the core about evenly. The state macro stands at the
+# west of its column facing east (MY), the configuration macro at the east
+# facing west (R0), so neighbouring lanes' macros stand back to back.
+# A via on an M5 track just inside a macro's pin edge brings M4 within
+# spacing of the macro's supply bars behind the pins, so every pin edge must
+# lie clear of the M5 tracks, and the column boundaries move by whole sites
+# until both macros beside them are clear.
+set m5_tracks [[$block findTrackGrid [$tech findLayer M5]] getGridX]
+set m5_origin [lindex $m5_tracks 0]
+set m5_pitch [expr {[lindex $m5_tracks 1] - $m5_origin}]
+set clearance [dbu $macro_pin_clearance]
+
+proc clear_of_tracks {x} {
+  upvar m5_origin origin m5_pitch pitch clearance clearance
+  set offset [expr {($x - $origin) % $pitch}]
+  return [expr {$offset >= $clearance && $pitch - $offset >= $clearance}]
 }
-set macro_y [expr {$bottom + $core_height - $macro_height}]
+
+set columns [list [$core xMin]]
+for {set lane 1} {$lane < $lane_count} {incr lane} {
+  set nominal [expr {[$core xMin] + round($lane * $core_width / double($lane_count) / $site_width) * $site_width}]
+  set boundary {}
+  for {set step 0} {$step <= 16 && $boundary eq {}} {incr step} {
+    foreach x [list [expr {$nominal - $step * $site_width}] [expr {$nominal + $step * $site_width}]] {
+      if {[clear_of_tracks [expr {$x - $macro_width}]] && [clear_of_tracks [expr {$x + $macro_width}]]} {
+        set boundary $x
+        break
+      }
+    }
+  }
+  if {$boundary eq {}} {
+    error "no column boundary near [microns $nominal] um keeps the macro pin edges off the M5 tracks"
+  }
+  lappend columns $boundary
+}
+lappend columns [$core xMax]
+if {![clear_of_tracks [expr {[$core xMin] + $macro_width}]] || ![clear_of_tracks [expr {[$core xMax] - $macro_width}]]} {
+  error "the core edges put a macro pin edge within [microns $clearance] um of an M5 track"
+}
+
 for {set lane 0} {$lane < $lane_count} {incr lane} {
   set state [dict get $lanes $lane state]
   set config [dict get $lanes $lane config]

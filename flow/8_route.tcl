@@ -4,35 +4,6 @@ open_corners 7_cts
 file mkdir $layout_dir/reports
 set block [ord::get_db_block]
 
-# MACRO PIN EDGES
-# The macros' M4 pins are 24 nm deep, and their M4 supply bars start 24 nm
-# behind them. Where an M5 track falls just inside a macro's pin edge, a V4
-# via there brings M4 within spacing of those bars, and the router cannot
-# mend it. A V4 blockage along each pin edge, as deep as the macro's own M4
-# obstruction begins, keeps pin access outside the macro.
-set cut_layer [[ord::get_db_tech] findLayer $macro_pin_cut_layer]
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set box [$inst getBBox]
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getSigType] eq "SIGNAL"} {
-      set pin_box [$iterm getBBox]
-      break
-    }
-  }
-  set depth [dbu $macro_pin_keepout]
-  if {[$pin_box xMin] == [$box xMin]} {
-    set strip [list [$box xMin] [$box yMin] [expr {[$box xMin] + $depth}] [$box yMax]]
-  } elseif {[$pin_box xMax] == [$box xMax]} {
-    set strip [list [expr {[$box xMax] - $depth}] [$box yMin] [$box xMax] [$box yMax]]
-  } else {
-    error "[$inst getName] has its pins on no side edge"
-  }
-  odb::dbObstruction_create $block $cut_layer {*}$strip
-}
-
 # GLOBAL ROUTE
 # Without -allow_congestion a route that ends with overflow stops the stage.
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
@@ -66,35 +37,6 @@ puts "antenna violations after global route: [check_antennas]"
 # of such a cut, breaks the V1 corner spacing, which the technology LEF does
 # not state. Each such spot gets a V1 blockage before detailed routing, and
 # the cells may not move after it.
-proc placed_box {inst box} {
-  lassign $box x0 y0 x1 y1
-  set width [[$inst getMaster] getWidth]
-  set height [[$inst getMaster] getHeight]
-  switch [$inst getOrient] {
-    R0 {}
-    MY {
-      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-    }
-    MX {
-      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-    }
-    R180 {
-      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
-      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
-    }
-    default {
-      error "[$inst getName] has orientation [$inst getOrient]"
-    }
-  }
-  set left [[$inst getBBox] xMin]
-  set bottom [[$inst getBBox] yMin]
-  return [list [expr {$left + $x0}] [expr {$bottom + $y0}] [expr {$left + $x1}] [expr {$bottom + $y1}]]
-}
-
-proc box_corners {box} {
-  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-}
-
 set cut_layer [[ord::get_db_tech] findLayer $cell_cut_layer]
 set pin_layer [$cut_layer getLowerLayer]
 set cut [$cut_layer getWidth]

@@ -64,8 +64,8 @@ check-floorplan: $(LAYOUT_DIR)/6_place_repair.odb
 	python3 scripts/check_floorplan.py --def $(LAYOUT_DEF) --netlist $(LAYOUT_NETLIST) \
 		--settings flow/settings.tcl --platform $(LAYOUT_PLATFORM)
 
-# The check must fail on a layout with one macro mirrored the wrong way and on
-# one with a pin moved to the north edge.
+# The check must fail on a layout with one macro mirrored the wrong way, on
+# one with a pin moved to the north edge and on one with a wider die.
 check-floorplan-fault: $(LAYOUT_DIR)/6_place_repair.odb
 	@mkdir -p $(LAYOUT_DIR)/faults
 	sed '0,/fakeregfile_128x64 + FIXED \(.*\) FN/s//fakeregfile_128x64 + FIXED \1 N/' $(LAYOUT_DEF) \
@@ -74,13 +74,20 @@ check-floorplan-fault: $(LAYOUT_DIR)/6_place_repair.odb
 	! python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/faults/mirrored.def --netlist $(LAYOUT_NETLIST) \
 		--platform $(LAYOUT_PLATFORM) > $(LAYOUT_DIR)/faults/mirrored.log
 	grep -q "^FAIL lane 0 state macro orientation" $(LAYOUT_DIR)/faults/mirrored.log
+	grep -q "^FAIL lane 0 state macro pin edge clear of M5 tracks" $(LAYOUT_DIR)/faults/mirrored.log
 	sed '/^    - req_valid\[0\] /,/FIXED\|PLACED/s/\(FIXED\|PLACED\) ( \([0-9]*\) [0-9]* ) N/\1 ( \2 $(shell \
 		awk '/^DIEAREA/ {print $$8}' $(LAYOUT_DEF)) ) S/' $(LAYOUT_DEF) > $(LAYOUT_DIR)/faults/north_pin.def
 	! cmp -s $(LAYOUT_DEF) $(LAYOUT_DIR)/faults/north_pin.def
 	! python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/faults/north_pin.def --netlist $(LAYOUT_NETLIST) \
 		--platform $(LAYOUT_PLATFORM) > $(LAYOUT_DIR)/faults/north_pin.log
 	grep -q "^FAIL every pin on the south edge: req_valid\[0\]" $(LAYOUT_DIR)/faults/north_pin.log
-	@echo "check_floorplan failed on both faulty layouts"
+	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( 139644 \2 ) ;/' $(LAYOUT_DEF) \
+		> $(LAYOUT_DIR)/faults/wide_die.def
+	! cmp -s $(LAYOUT_DEF) $(LAYOUT_DIR)/faults/wide_die.def
+	! python3 scripts/check_floorplan.py --def $(LAYOUT_DIR)/faults/wide_die.def --netlist $(LAYOUT_NETLIST) \
+		--platform $(LAYOUT_PLATFORM) > $(LAYOUT_DIR)/faults/wide_die.log
+	grep -q "^FAIL die outline: 139.644 x 93.960" $(LAYOUT_DIR)/faults/wide_die.log
+	@echo "check_floorplan failed on all three faulty layouts"
 
 # The flow's own checks (constraints that match nothing, unconstrained
 # endpoints, illegal macros, unconnected supplies, the grid's share of tracks)

@@ -27,9 +27,8 @@ set repair_vts   {L}                     ;# flavours that repair may add
 set dont_use     {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_* ICG* SDF* DLL* DHL*}
 
 # FLOORPLAN
-set core_utilization 0.52  ;# synthesized cells and macros over the core
-set core_aspect      1.5   ;# core width over height, long side south
-set core_margin      1.08  ;# die edge to core, four rows
+set die_box          {0 0 139.428 93.960}       ;# frozen at RTL freeze
+set core_box         {1.080 1.620 138.240 92.880}
 set site_name        asap7sc7p5t
 set lane_regexp      {lane[^\[./\\]*\\?\[([0-9]+)\\?\]}
 set state_regexp     {state}
@@ -37,6 +36,7 @@ set config_regexp    {conf|cfg}
 set state_orient     MY
 set config_orient    R0
 set macro_halo       {2.16 1.08}   ;# x on the pin side, y below the macro
+set macro_pin_clearance 0.016      ;# um from a macro's pin edge to the nearest M5 track
 set tap_cell         TAPCELL_ASAP7_75t_L
 set tap_distance     25
 
@@ -96,8 +96,6 @@ set global_route_adjustment 0.25
 set route_slack_limit       10     ;# ps of setup or hold miss that detailed routing may start from
 set route_thread_count      8
 set extraction_rules        rcx_patterns.rules   ;# in the platform folder
-set macro_pin_cut_layer     V4
-set macro_pin_keepout       0.1    ;# um inside the pin edge, where the macro's M4 obstruction begins
 set cell_cut_layer          V1
 set cell_cut_corner         0.023  ;# um, least corner gap between V1 cuts on neighbouring M2 tracks
 

@@ -6,6 +6,7 @@ import re
 import sys
 
 # TARGETS
+DIE_BOX = ["0", "0", "139.428", "93.960"]   # um, frozen at RTL freeze
 UTILIZATION = 0.52
 UTILIZATION_TOLERANCE = 0.005   # absolute, of cells and macros at synthesis over the core
 ASPECT = 1.5
@@ -137,6 +138,8 @@ def read_def(path):
             elif words[0] == "DIEAREA":
                 numbers = [int(word) for word in words if re.fullmatch(r"-?\d+", word)]
                 layout["die"] = (min(numbers[0::2]), min(numbers[1::2]), max(numbers[0::2]), max(numbers[1::2]))
+            elif words[0] == "TRACKS" and words[1] == "X" and words[-1] == "M5":
+                layout["m5_tracks"] = (int(words[2]), int(words[6]))
             elif words[0] == "ROW":
                 x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
                 layout["rows"].append((x, y, x + count * step, y))
@@ -181,10 +184,10 @@ def plain(name):
 
 # CHECKS
 def check_settings(settings, checks):
-    checks.expect(abs(float(settings.get("core_utilization", "nan")) - UTILIZATION) < 1e-9,
-                  "settings: utilization", settings.get("core_utilization", "missing"))
-    checks.expect(abs(float(settings.get("core_aspect", "nan")) - ASPECT) < 1e-9,
-                  "settings: aspect", settings.get("core_aspect", "missing"))
+    checks.expect(settings.get("die_box", "").split() == DIE_BOX, "settings: die box",
+                  settings.get("die_box", "missing"))
+    checks.expect(len(settings.get("core_box", "").split()) == 4, "settings: core box",
+                  settings.get("core_box", "missing"))
     checks.expect(set(settings.get("pin_layers", "").split()) <= PIN_LAYERS and settings.get("pin_layers"),
                   "settings: pin layers", settings.get("pin_layers", "missing"))
     checks.expect(settings.get("signal_layers") == f"{SIGNAL_LAYERS[0]}-{SIGNAL_LAYERS[-1]}",
@@ -212,6 +215,14 @@ def check_floorplan(layout, masters, synthesized, settings, checks):
     row_height = round(row_height * units)
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[3] for row in rows) + row_height, row_height)
+    die_box = tuple(round(float(value) * units) for value in DIE_BOX)
+    die = layout["die"]
+    checks.expect(die == die_box, "die outline",
+                  f"{(die[2] - die[0]) / units:.3f} x {(die[3] - die[1]) / units:.3f} um at "
+                  f"{die[0] / units:.3f} {die[1] / units:.3f}")
+    core_box = tuple(round(float(value) * units) for value in settings.get("core_box", "0 0 0 0").split())
+    checks.expect(core[:4] == core_box, "core box of the rows",
+                  " ".join(f"{value / units:.3f}" for value in core[:4]))
     core_width = (core[2] - core[0]) / units
     core_height = (core[3] - core[1]) / units
 
@@ -249,6 +260,9 @@ def check_macros(layout, masters, settings, core, checks):
 
     halo_x = round(float(settings["macro_halo"].split()[0]) * units)
     halo_y = round(float(settings["macro_halo"].split()[1]) * units)
+    pin_clearance = round(float(settings["macro_pin_clearance"]) * units)
+    tracks = layout.get("m5_tracks")
+    checks.expect(tracks is not None, "M5 track grid in the layout")
     columns = []
     previous_right = None
     for lane in sorted(lanes):
@@ -268,6 +282,12 @@ def check_macros(layout, masters, settings, core, checks):
                         and row[1] < keep_out[3] and row[1] + row_height > keep_out[1]]
             checks.expect(not crossing, f"lane {lane} {role} macro halo free of rows",
                           f"{len(crossing)} rows inside")
+            if tracks:
+                pin_edge = x + (width if component["orient"] == "FN" else 0)
+                offset = (pin_edge - tracks[0]) % tracks[1]
+                clearance = min(offset, tracks[1] - offset)
+                checks.expect(clearance >= pin_clearance, f"lane {lane} {role} macro pin edge clear of M5 tracks",
+                              f"{clearance / units:.3f} um")
         state_x = roles["state"][1]["location"][0]
         config_x = roles["config"][1]["location"][0]
         checks.expect(state_x < config_x, f"lane {lane} state macro west of its configuration macro")
