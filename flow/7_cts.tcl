@@ -51,7 +51,9 @@ estimate_parasitics -placement
 # CROSSING BALANCE
 # Paths between clk and axi_clk see the difference of the two trees at the
 # bridge registers, so the root of the earlier tree is padded with buffers at
-# its port until the crossing registers' mean arrivals match at the slow corner.
+# its port until the gap of the crossing registers' mean arrivals at the slow
+# corner is near its target. The target is a few ps above zero, because the
+# routed gap has come out that much lower than the estimate here.
 proc crossing_gap {corner} {
   return [expr {[crossing_arrival clk $corner] - [crossing_arrival axi_clk $corner]}]
 }
@@ -68,22 +70,51 @@ proc pad_root {clock} {
 
 set gap [crossing_gap slow]
 puts [format "crossing gap before padding: slow %.1f ps, fast %.1f ps" $gap [crossing_gap fast]]
-set earlier [expr {$gap > 0 ? "axi_clk" : "clk"}]
+set error [expr {$gap - $crossing_gap_target}]
+set earlier [expr {$error > 0 ? "axi_clk" : "clk"}]
 set pads 0
-while {abs($gap) > $crossing_gap_limit / 2.0} {
+set step 0
+while {abs($error) > $crossing_gap_limit / 2.0 && ($step == 0 || abs($error) > $step / 2.0)} {
   if {$pads >= $clock_pads_max} {
     error "crossing gap still [format %.1f $gap] ps after $pads pads"
   }
-  set before $gap
+  set before $error
   pad_root $earlier
   incr pads
   set gap [crossing_gap slow]
-  if {abs($gap) < abs($before - $gap) / 2.0} {
-    break
-  }
+  set error [expr {$gap - $crossing_gap_target}]
+  set step [expr {abs($before - $error)}]
 }
 puts [format "crossing gap after %d pads on %s: slow %.1f ps, fast %.1f ps" $pads $earlier \
   [crossing_gap slow] [crossing_gap fast]]
+
+# A pad moves the gap by about 23 ps, so the pad next to the port then takes
+# the buffer size that brings the gap nearest its target.
+if {$pads > 0} {
+  set port [[ord::get_db_block] findBTerm [get_name [get_property [get_clocks $earlier] sources]]]
+  set loads [[$port getNet] getITerms]
+  if {[llength $loads] != 1} {
+    error "the $earlier port drives [llength $loads] pins, not one pad"
+  }
+  set pad [[lindex $loads 0] getInst]
+  set best_master [[$pad getMaster] getName]
+  set best_error [expr {abs($gap - $crossing_gap_target)}]
+  foreach master $clock_pad_trims {
+    replace_cell [$pad getName] $master
+    estimate_parasitics -placement
+    set error [expr {abs([crossing_gap slow] - $crossing_gap_target)}]
+    puts [format "pad %s as %s: slow gap %.1f ps" [$pad getName] $master [crossing_gap slow]]
+    if {$error < $best_error} {
+      set best_master $master
+      set best_error $error
+    }
+  }
+  replace_cell [$pad getName] $best_master
+  detailed_placement
+  estimate_parasitics -placement
+  puts [format "crossing gap with %s as %s: slow %.1f ps, fast %.1f ps" [$pad getName] $best_master \
+    [crossing_gap slow] [crossing_gap fast]]
+}
 
 # CONSTRAINTS AFTER THE TREE
 set ::clock_tree_built 1

@@ -88,6 +88,8 @@ set crossing_gap_limit 15   ;# ps, mean arrival at the bridge registers of clk a
 set clock_skew_limit   60   ;# ps, within one clock at one corner
 set clock_pad_cell     BUFx4_ASAP7_75t_L
 set clock_pads_max     12
+set clock_pad_trims    {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set crossing_gap_target 6   ;# ps at the tree stage, slow corner; routed gaps came out 5 to 8 ps lower
 set port_buffer        BUFx2_ASAP7_75t_L
 set hold_margin        5    ;# ps, at every corner
 
