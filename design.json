@@ -34,6 +34,7 @@
       "+test=reset_core",
       "+test=reset_axi",
       "+test=cfg_collide",
+      "+test=scan_exit",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

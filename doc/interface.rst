@@ -350,6 +350,10 @@ A read of the lower half of a state word starts a state read in the lane, return
 A read of the upper half of a state word returns the read holding register, from the most recent lower-half read of any address, without a lane operation.
 The read holding register is 0 after either reset.
 
+``s_axi_rdata`` is 0 after an AXI reset and takes a new value only when a response is raised on ``s_axi_rvalid``.
+While ``s_axi_rvalid`` is low it holds the data of the last response, which is 0 after an error response.
+A core reset does not change it, other than by the SLVERR response to a read that it cuts.
+
 .. list-table::
    :header-rows: 1
 

@@ -184,6 +184,7 @@ module mtr_tb;
   int          cur_meter  [LANE_SLOTS];
   int          run_left   [LANE_SLOTS];
   int          length_mode;
+  bit          scan_shift;
 
   // RESULT PIPELINE
   mtr_expect   pipe [LANE_SLOTS][DEPTH];
@@ -272,6 +273,8 @@ module mtr_tb;
   bit          prev_rready;
   logic [1:0]  prev_rresp;
   logic [31:0] prev_rdata;
+  bit          rdata_known;
+  logic [31:0] rdata_kept;            // s_axi_rdata while s_axi_rvalid is low
 
   // HOLDING REGISTERS OF THE SLAVE, as the bench knows them
   bit          wr_hold_known;
@@ -495,8 +498,8 @@ module mtr_tb;
       end
       rst_n         = d_rst_n;
       timebase      = abs_time[15:0];
-      scan_en       = 1'b0;
-      scan_in       = '0;
+      scan_en       = scan_shift;
+      scan_in       = scan_shift ? 8'(rnd(256)) : 8'd0;
       s_axi_awvalid = dv_awvalid;
       s_axi_awaddr  = dv_awaddr;
       s_axi_awprot  = dv_awprot;
@@ -732,6 +735,20 @@ module mtr_tb;
         if (prev_rvalid && !prev_rready && axi_hist[2:0] == 3'b111 && rst_hist[8:0] == 9'h1FF
             && (rvalid !== 1'b1 || rresp !== prev_rresp || rdata !== prev_rdata))
           error("R response changed before it was taken");
+      end
+
+      // read data between responses
+      if (!axi_hist[2]) begin
+        if (checks_on && rdata !== '0)
+          error($sformatf("s_axi_rdata is %h during the AXI reset, expected 0", rdata));
+        rdata_known = 1'b1;
+        rdata_kept  = '0;
+      end else if (rvalid === 1'b1) begin
+        rdata_known = 1'b1;
+        rdata_kept  = rdata;
+      end else if (checks_on && rdata_known && rdata !== rdata_kept) begin
+        error($sformatf("s_axi_rdata is %h with s_axi_rvalid low, expected %h from the last response", rdata,
+                        rdata_kept));
       end
 
       aw_hs = dv_awvalid && awready === 1'b1;
@@ -1806,12 +1823,17 @@ module mtr_tb;
     // fit exactly one of them.
     task automatic collide_round(int lane, int meter, int filler, logic [63:0] old_cfg, logic [63:0] new_cfg,
                                  int pattern[$]);
-      bit     done;
-      int     tag;
-      longint stop;
       void'(config_meter(lane, meter, old_cfg));
       wait_axi();
       run(LATENCY + 2);
+      write_among_requests(lane, meter, filler, new_cfg, pattern);
+    endtask
+
+    // Yellow 100-byte requests in a repeated pattern, with the write entering
+    // at one of its idle cycles.
+    task automatic write_among_requests(int lane, int meter, int filler, logic [63:0] cfg, int pattern[$]);
+      bit done;
+      int tag;
       lane_auto[lane]  = 1'b1;
       lane_pct[lane]   = 0;
       lane_gap[lane]   = 0;
@@ -1821,7 +1843,7 @@ module mtr_tb;
         foreach (pattern[p])
           script[lane].push_back(pattern[p] == 1 ? meter : (pattern[p] == 2 ? filler : -1));
       run(4);
-      tag = config_meter(lane, meter, new_cfg);
+      tag = config_meter(lane, meter, cfg);
       done = 1'b0;
       while (!done) begin
         if (script[lane].size() < 8)
@@ -1945,6 +1967,84 @@ module mtr_tb;
         step();
       lanes_off();
       length_mode = 0;
+      drain_and_finish();
+    endtask
+
+    // TEST: SCAN EXIT
+    // Both resets are held through a scan session, with the clocks at the
+    // shift rate, and released as at power-up.
+    task automatic scan_session(int cycles);
+      real functional_ns;
+      launch_enable = 1'b0;
+      wait_edge_parity(0);
+      d_axi_rst_n = 1'b0;
+      d_rst_n     = 1'b0;
+      run(4);
+
+      // The outputs follow the scan chains while scan_en is high.
+      checks_on     = 1'b0;
+      functional_ns = period_ns;
+      period_ns     = 10.0;         // 100 MHz
+      scan_shift    = 1'b1;
+      run(cycles);
+      scan_shift    = 1'b0;
+      period_ns     = functional_ns;
+      run(8);
+      checks_on     = 1'b1;
+      run(2);
+
+      d_axi_rst_n   = 1'b1;
+      d_rst_n       = 1'b1;
+      launch_enable = 1'b1;
+      run(4);
+    endtask
+
+    // Meters run with 4-byte bursts before the scan session and get 4000-byte
+    // bursts after it, with no refill. A color-blind meter then turns yellow
+    // 100-byte requests green, where an unconfigured one keeps them yellow
+    // and the old bursts would make them red. Every write is followed by
+    // requests to its meter at distances one to seven.
+    task automatic test_scan_exit();
+      int          meter[LANE_SLOTS];
+      int          pattern[$];
+      logic [63:0] tight;
+      logic [63:0] wide;
+      power_up();
+      time_pct = 100;
+      tight = mtr_make_config(0, 0, 0, 0, 4, 0, 4, 0, 0, 1'b0);
+      wide  = mtr_make_config(0, 0, 0, 0, 250, 4, 250, 4, 0, 1'b0);
+
+      // before the scan session
+      for (int l = 0; l < LANES; l++) begin
+        meter[l] = rnd(128);
+        void'(config_meter(l, meter[l], tight));
+      end
+      wait_axi();
+      length_mode = 3;
+      for (int l = 0; l < LANES; l++) begin
+        lane_auto[l]  = 1'b1;
+        lane_pct[l]   = 0;
+        lane_color[l] = 1;
+        repeat (8)
+          script[l].push_back(meter[l]);
+      end
+      while (scripts_busy())
+        step();
+      lanes_off();
+      length_mode = 0;
+      run(LATENCY + 2);
+
+      scan_session(64);
+
+      // one idle cycle, then seven requests to the meter
+      pattern.push_back(0);
+      repeat (7)
+        pattern.push_back(1);
+      for (int l = 0; l < LANES; l++)
+        write_among_requests(l, meter[l], meter[l], wide, pattern);
+      for (int l = 0; l < LANES; l++)
+        void'(read_state(l, meter[l]));
+      wait_axi();
       drain_and_finish();
     endtask
 
@@ -2112,6 +2212,9 @@ module mtr_tb;
     prev_rready      = 1'b1;
     prev_rresp       = '0;
     prev_rdata       = '0;
+    rdata_known      = 1'b0;
+    rdata_kept       = '0;
+    scan_shift       = 1'b0;
     aw_hs            = 1'b0;
     w_hs             = 1'b0;
     ar_hs            = 1'b0;
@@ -2157,6 +2260,7 @@ module mtr_tb;
       "reset_core":  env.test_reset_core();
       "reset_axi":   env.test_reset_axi();
       "cfg_collide": env.test_cfg_collide();
+      "scan_exit":   env.test_scan_exit();
       "random":      env.test_random();
       default: begin
         $display("ERROR unknown test %s", test_name);
