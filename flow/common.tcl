@@ -225,3 +225,108 @@ proc microns {value} {
 proc dbu {value} {
   return [expr {round($value * [[ord::get_db_block] getDbUnitsPerMicron])}]
 }
+
+# CUTS BESIDE THE CELLS' OWN V1
+proc placed_box {inst box} {
+  lassign $box x0 y0 x1 y1
+  set width [[$inst getMaster] getWidth]
+  set height [[$inst getMaster] getHeight]
+  switch [$inst getOrient] {
+    R0 {}
+    MY {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+    }
+    MX {
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    R180 {
+      lassign [list [expr {$width - $x1}] [expr {$width - $x0}]] x0 x1
+      lassign [list [expr {$height - $y1}] [expr {$height - $y0}]] y0 y1
+    }
+    default {
+      error "[$inst getName] has orientation [$inst getOrient]"
+    }
+  }
+  set left [[$inst getBBox] xMin]
+  set bottom [[$inst getBBox] yMin]
+  return [list [expr {$left + $x0}] [expr {$bottom + $y0}] [expr {$left + $x1}] [expr {$bottom + $y1}]]
+}
+
+proc box_corners {box} {
+  return [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+}
+
+# A master's own V1 cuts and the M1 shapes of its signal pins; most masters have no cuts.
+proc master_cell_cuts {master} {
+  set cut_layer [[ord::get_db_tech] findLayer $::cell_cut_layer]
+  set pin_layer [$cut_layer getLowerLayer]
+  set cuts {}
+  set pins {}
+  foreach mterm [$master getMTerms] {
+    set signal [expr {[$mterm getSigType] ni {POWER GROUND}}]
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        if {[$box getTechLayer] eq $cut_layer} {
+          lappend cuts [box_corners $box]
+        } elseif {$signal && [$box getTechLayer] eq $pin_layer} {
+          lappend pins [box_corners $box]
+        }
+      }
+    }
+  }
+  foreach box [$master getObstructions] {
+    if {[$box getTechLayer] eq $cut_layer} {
+      lappend cuts [box_corners $box]
+    }
+  }
+  return [list $cuts $pins]
+}
+
+# The V1 blockages that one placed cell needs on the M2 tracks over its pins,
+# beside its own cuts, as boxes.
+proc cell_cut_blockages {inst} {
+  lassign [master_cell_cuts [$inst getMaster]] master_cuts pins
+  if {[llength $master_cuts] == 0} {
+    return {}
+  }
+  set block [ord::get_db_block]
+  set cut_layer [[ord::get_db_tech] findLayer $::cell_cut_layer]
+  set cut [$cut_layer getWidth]
+  set half [expr {$cut / 2}]
+  set reach [dbu $::cell_cut_corner]
+  set track_ys [lsort -integer [[$block findTrackGrid [$cut_layer getUpperLayer]] getGridY]]
+  set cuts [lmap box $master_cuts {placed_box $inst $box}]
+  set blockages {}
+  foreach pin $pins {
+    lassign [placed_box $inst $pin] pin_x0 pin_y0 pin_x1 pin_y1
+    if {$pin_x1 - $pin_x0 < $cut} {
+      continue
+    }
+    foreach y $track_ys {
+      if {$y - $half < $pin_y0 || $y + $half > $pin_y1} {
+        continue
+      }
+      foreach box $cuts {
+        lassign $box cut_x0 cut_y0 cut_x1 cut_y1
+        set center_x [expr {($cut_x0 + $cut_x1) / 2}]
+        set offset_y [expr {abs($y - ($cut_y0 + $cut_y1) / 2)}]
+        # Cuts on one track only must not overlap; the LEF spacing holds the rest.
+        if {$offset_y < $cut} {
+          set span [expr {$cut - 1}]
+        } elseif {$offset_y - $cut < $reach} {
+          set gap_y [expr {$offset_y - $cut}]
+          set span [expr {$cut + int(ceil(sqrt($reach * $reach - $gap_y * $gap_y))) - 1}]
+        } else {
+          continue
+        }
+        set low [expr {max($pin_x0 + $half, $center_x - $span)}]
+        set high [expr {min($pin_x1 - $half, $center_x + $span)}]
+        if {$low > $high || ($low == $center_x && $high == $center_x)} {
+          continue
+        }
+        lappend blockages [list [expr {$low - $half}] [expr {$y - $half}] [expr {$high + $half}] [expr {$y + $half}]]
+      }
+    }
+  }
+  return $blockages
+}

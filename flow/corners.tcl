@@ -1,21 +1,29 @@
 source [file join [file dirname [info script]] common.tcl]
 
 # The macro has a typical view only, and it stands in at both corners.
+proc corner_liberty_files {lib_corner} {
+  set files {}
+  foreach {suffix flavour} $::vt_names {
+    foreach group $::lib_groups {
+      set pattern asap7sc7p5t_${group}_${flavour}_${lib_corner}_nldm_*.lib*
+      # The kit holds a later copy of one fast RVT file; the platform's lists name the earlier.
+      set found [lsort [glob -nocomplain $::platform_dir/lib/NLDM/$pattern]]
+      if {[llength $found] == 0} {
+        error "no Liberty file for $pattern"
+      }
+      lappend files [lindex $found 0]
+    }
+  }
+  lappend files $::macro_lib
+  return $files
+}
+
 proc read_corner_libraries {} {
   define_corners {*}[dict keys $::timing_corners]
   dict for {corner lib_corner} $::timing_corners {
-    foreach {suffix flavour} $::vt_names {
-      foreach group $::lib_groups {
-        set pattern asap7sc7p5t_${group}_${flavour}_${lib_corner}_nldm_*.lib*
-        # The kit holds a later copy of one fast RVT file; the platform's lists name the earlier.
-        set files [lsort [glob -nocomplain $::platform_dir/lib/NLDM/$pattern]]
-        if {[llength $files] == 0} {
-          error "no Liberty file for $pattern"
-        }
-        read_liberty -corner $corner [lindex $files 0]
-      }
+    foreach file [corner_liberty_files $lib_corner] {
+      read_liberty -corner $corner $file
     }
-    read_liberty -corner $corner $::macro_lib
   }
 }
 

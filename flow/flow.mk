@@ -17,7 +17,7 @@ layout_env = PLATFORM_DIR=$(LAYOUT_PLATFORM) NETLIST=$(LAYOUT_NETLIST) SDC=$(LAY
 	check-floorplan-fault check-flow-faults crossings layout-image FORCE
 
 # Equivalence takes the routed netlist, the early run the placed design.
-EQUIV_NETLIST := $(LAYOUT_DIR)/9_finish.v
+EQUIV_NETLIST := $(LAYOUT_DIR)/10_eco.v
 EARLY_INPUT := $(LAYOUT_DEF)
 
 $(LAYOUT_DEF) $(LAYOUT_DIR)/6_place_repair.v: $(LAYOUT_DIR)/6_place_repair.odb
@@ -126,7 +126,7 @@ FORCE:
 # CLOCK TREE, ROUTING AND FINISH
 # From the tree on, the stages load the slow and the fast corner together.
 LAYOUT_LATE := flow/corners.tcl $(LAYOUT_PLATFORM)/rcx_patterns.rules
-LAYOUT_FINAL := $(LAYOUT_DIR)/9_finish
+LAYOUT_FINISH := $(LAYOUT_DIR)/9_finish
 LAYOUT_PYTHON ?= $(if $(PYTHON_EXE),$(PYTHON_EXE),python3)
 
 $(eval $(call layout_stage,7_cts,$(LAYOUT_DIR)/6_place_repair.odb,$(LAYOUT_LATE)))
@@ -137,12 +137,17 @@ $(LAYOUT_DIR)/7_cts.def $(LAYOUT_DIR)/reports/7_clock_arrivals.tsv: $(LAYOUT_DIR
 	@test -s $@
 $(LAYOUT_DIR)/8_route.def $(LAYOUT_DIR)/8_route.v: $(LAYOUT_DIR)/8_route.odb
 	@test -s $@
-$(LAYOUT_FINAL).def $(LAYOUT_FINAL).v $(LAYOUT_FINAL).spef $(LAYOUT_DIR)/reports/9_clock_arrivals.tsv: $(LAYOUT_FINAL).odb
+$(LAYOUT_FINISH).def $(LAYOUT_FINISH).v $(LAYOUT_FINISH).spef $(LAYOUT_DIR)/reports/9_clock_arrivals.tsv: $(LAYOUT_FINISH).odb
 	@test -s $@
 
 cts: $(LAYOUT_DIR)/7_cts.odb
 route: $(LAYOUT_DIR)/8_route.odb
-finish: $(LAYOUT_FINAL).odb
+finish: $(LAYOUT_FINISH).odb
+
+# ECO
+# The final layout is the ECO stage's, a copy of the finished one when nothing fails.
+include flow/eco.mk
+LAYOUT_FINAL := $(LAYOUT_ECO)
 
 # GDS
 # The lists are taken when a recipe runs, after the stack has been derived.
@@ -164,12 +169,12 @@ gds: $(LAYOUT_FINAL).gds
 .PHONY: cts route finish gds check-clock-tree check-clock-tree-fault check-gds check-gds-fault
 
 # CHECKS AFTER THE TREE
-check-clock-tree: $(LAYOUT_DIR)/reports/7_clock_arrivals.tsv $(LAYOUT_DIR)/reports/9_clock_arrivals.tsv
+check-clock-tree: $(LAYOUT_DIR)/reports/7_clock_arrivals.tsv $(LAYOUT_DIR)/reports/10_clock_arrivals.tsv
 	python3 scripts/check_clock_tree.py $(LAYOUT_DIR)/reports/7_clock_arrivals.tsv
-	python3 scripts/check_clock_tree.py $(LAYOUT_DIR)/reports/9_clock_arrivals.tsv
+	python3 scripts/check_clock_tree.py $(LAYOUT_DIR)/reports/10_clock_arrivals.tsv
 
 # The check must fail on the final table with the bridge's axi_clk registers clocked 40 ps later.
-check-clock-tree-fault: $(LAYOUT_DIR)/reports/9_clock_arrivals.tsv
+check-clock-tree-fault: $(LAYOUT_DIR)/reports/10_clock_arrivals.tsv
 	@mkdir -p $(LAYOUT_DIR)/faults
 	awk -F'\t' -v OFS='\t' 'NR > 1 && $$1 == "axi_clk" && $$4 == 1 { $$5 += 40; $$6 += 40 } 1' $< \
 		> $(LAYOUT_DIR)/faults/late_axi_clk.tsv

@@ -4,8 +4,8 @@ related_clocks = [["clk", "axi_clk"]]
 
 [files]
 synth = "build/synth/mtr.v"
-def = "build/layout/9_finish.def"
-gds = "build/layout/9_finish.gds"
+def = "build/layout/10_eco.def"
+gds = "build/layout/10_eco.gds"
 
 # CUT STACK
 # The derived platform has no layer above M7; its cells are the kit's.

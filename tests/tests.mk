@@ -1,6 +1,6 @@
 # GATE-LEVEL CHECKS
 # They take the routed netlist unless GATE_NETLIST names another.
-GATE_NETLIST ?= build/layout/9_finish.v
+GATE_NETLIST ?= build/layout/10_eco.v
 SCAN_REPORT ?= build/layout/reports/5_scan_stitch.txt
 GATE_DIR := $(BUILD)/gate_sim
 GATE_CELLS := $(GATE_DIR)/cells/asap7_cells.v
