@@ -196,3 +196,6 @@ check-gds-fault: $(LAYOUT_FINAL).gds
 		--lyt $(GDS_LYT) > $(LAYOUT_DIR)/faults/m8_shape.log
 	grep -q "^FAIL 1 shapes on 80/0 (M8)" $(LAYOUT_DIR)/faults/m8_shape.log
 	@echo "check_gds_stack failed on the GDS with an M8 shape"
+
+# HAND-OFF VIEWS
+include flow/views.mk
