@@ -56,12 +56,82 @@ foreach layer $strap_layers width $strap_widths pitch $strap_pitches {
     set horizontal [list $layer $width $pitch]
   }
 }
-define_pdn_grid -name rails -voltage_domains CORE -pins [lindex $vertical 0]
+lassign $vertical vertical_layer vertical_width vertical_pitch
+set vertical_offset [strap_offset $vertical_layer $vertical_pitch]
+define_pdn_grid -name rails -voltage_domains CORE -pins $vertical_layer
 add_pdn_stripe -grid rails -layer $rail_layer -width $rail_width -followpins
-add_pdn_stripe -grid rails -layer [lindex $vertical 0] -width [lindex $vertical 1] \
-  -pitch [lindex $vertical 2] -offset [strap_offset [lindex $vertical 0] [lindex $vertical 2]] \
-  -starts_with POWER
-add_pdn_connect -grid rails -layers [list $rail_layer [lindex $vertical 0]] -cut_pitch $strap_cut_pitch
+add_pdn_stripe -grid rails -layer $vertical_layer -width $vertical_width \
+  -pitch $vertical_pitch -offset $vertical_offset -starts_with POWER
+add_pdn_connect -grid rails -layers [list $rail_layer $vertical_layer] -cut_pitch $strap_cut_pitch
+
+# STRAPS AT ROW ENDS
+# A rail is fed only where a vertical strap of its net crosses it, and the M1
+# rail is too narrow to carry a cell's current far. Rows that stop at a macro
+# are fed from one side only, so where no strap of a net lies within reach of
+# such a row end, a strap of least width (one track) is added just inside it.
+set core [$block getCoreArea]
+set row_ends [dict create]
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach side {low high} x [list [$box xMin] [$box xMax]] {
+    if {$x == [$core xMin] || $x == [$core xMax]} {
+      continue
+    }
+    dict lappend row_ends [list $side $x] [$box yMin] [$box yMax]
+  }
+}
+set straps {}
+set centre [expr {[$core xMin] + [dbu $vertical_offset]}]
+for {set index 0} {$centre < [$core xMax]} {incr index} {
+  lappend straps [list $centre [lindex {VDD VSS} [expr {$index % 2}]] [dbu $vertical_width]]
+  incr centre [expr {[dbu $vertical_pitch] / 2}]
+}
+set track_grid [[$block findTrackGrid [$tech findLayer $vertical_layer]] getGridX]
+set track_first [lindex $track_grid 0]
+set track_step [expr {[lindex $track_grid 1] - $track_first}]
+set end_width [dbu $row_end_strap_width]
+set clearance [dbu $row_end_strap_clearance]
+dict for {end spans} $row_ends {
+  lassign $end side edge
+  # a group of row ends too short to cross a horizontal strap is left alone
+  if {[tcl::mathfunc::max {*}$spans] - [tcl::mathfunc::min {*}$spans] < [dbu [lindex $horizontal 2]]} {
+    continue
+  }
+  set inward [expr {$side eq "low" ? 1 : -1}]
+  foreach net_name {VDD VSS} {
+    set fed 0
+    foreach strap $straps {
+      lassign $strap x net width
+      set depth [expr {($x - $edge) * $inward}]
+      if {$net eq $net_name && $depth >= $width / 2 && $depth <= [dbu $row_end_strap_reach]} {
+        set fed 1
+      }
+    }
+    if {$fed} {
+      continue
+    }
+    set x [expr {$edge + $inward * ($end_width / 2 + $clearance)}]
+    set x [expr {$track_first + round(ceil(double($x - $track_first) * $inward / $track_step)) * $inward * $track_step}]
+    set blocked 1
+    while {$blocked} {
+      set blocked 0
+      foreach strap $straps {
+        lassign $strap other_x other_net other_width
+        if {abs($other_x - $x) < ($other_width + $end_width) / 2 + $clearance} {
+          set blocked 1
+        }
+      }
+      if {$blocked} {
+        incr x [expr {$inward * $track_step}]
+      }
+    }
+    lappend straps [list $x $net_name $end_width]
+    add_pdn_stripe -grid rails -layer $vertical_layer -width $row_end_strap_width \
+      -pitch [microns [expr {2 * [$core dx]}]] -offset [microns [expr {$x - [$core xMin]}]] \
+      -number_of_straps 1 -nets $net_name
+    puts "row end strap $net_name at [microns $x] for the row ends at [microns $edge]"
+  }
+}
 
 # MACRO GRID
 # The macros' supply pins are horizontal M4 bars, so M5 straps over each macro
@@ -79,16 +149,29 @@ pdngen
 # where the stack of that rail joins it to the vertical straps.
 lassign $horizontal layer_name width pitch
 set layer [$tech findLayer $layer_name]
-set core [$block getCoreArea]
 set half_width [expr {[dbu $width] / 2}]
 set step [expr {[dbu $pitch] / 2}]
 set row_height [[[ord::get_db] findMaster $tap_cell] getHeight]
 if {$step % $row_height != 0 || ($step / $row_height) % 2 != 1} {
   error "half the $layer_name strap pitch must be an odd number of rows"
 }
+
+# Over the macro row the pitch is finer, since the macros draw most of the
+# current and take it from these straps through the M5 straps above them.
+set band_step [expr {[dbu $macro_row_strap_pitch] / 2}]
+if {$band_step % $row_height != 0 || ($band_step / $row_height) % 2 != 1} {
+  error "half the $layer_name strap pitch over the macros must be an odd number of rows"
+}
+set band_low [$core yMax]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set band_low [expr {min($band_low, [[$inst getBBox] yMin])}]
+  }
+}
 set count 0
 for {set centre [expr {[$core yMin] + [dbu [strap_offset $layer_name $pitch]]}]} \
-    {$centre + $half_width <= [$core yMax]} {incr centre $step} {
+    {$centre + $half_width <= [$core yMax]} \
+    {incr centre [expr {$centre + $step > $band_low ? $band_step : $step}]} {
   set net [$block findNet [expr {$count % 2 == 0 ? "VDD" : "VSS"}]]
   set swire [odb::dbSWire_create $net ROUTED]
   odb::dbSBox_create $swire $layer [$core xMin] [expr {$centre - $half_width}] \

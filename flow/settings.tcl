@@ -59,6 +59,10 @@ set strap_layers    {M6 M7}
 set strap_widths    {0.288 0.544}   ;# entries of the layers' width tables
 set strap_pitches   {4.86 6.016}    ;# VDD and VSS pair; 18 rows on M6, 94 tracks on M7
 set strap_cut_pitch {0.078 0.078}
+set macro_row_strap_pitch   3.78    ;# M6 pair over the macro row; 14 rows
+set row_end_strap_width     0.032   ;# M7, least width
+set row_end_strap_reach     1.0     ;# um from a row end to a strap of each net
+set row_end_strap_clearance 0.132   ;# um beside other straps, spacing of wide M7 and a margin
 set macro_strap_layer M5
 set macro_strap_width 0.12
 set macro_strap_pitch 2.016
