@@ -123,6 +123,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 
 ci: tools-present unit bench check-stack-fault layout check-floorplan check-floorplan-fault check-flow-faults early \
 	gds check-clock-tree check-clock-tree-fault check-gds check-gds-fault check-sources \
+	views check-views check-views-fault \
 	scan-shift scan-shift-fault reset-x reset-x-fault vt-share vt-share-fault equiv
 
 # FULL SIGN-OFF
