@@ -2,8 +2,38 @@ Barrhead-MTR integration notes
 ==============================
 
 Each copy of Barrhead-MTR meters five 400G ports, and the chip places 26 copies for its 128 ports.
-A copy is a hard block on the stack cut to M7 (139.428 x 93.960 um in run place-1), with all signal pins on its south edge, facing the match stages of its five ports.
+A copy is a hard block on the stack cut to M7, 139.428 x 93.960 um, with all signal pins on its south edge, facing the match stages of its five ports.
 The ports and registers are specified in the interface note.
+Figures below come from the layout of run signoff-3 and from the views built from it.
+
+Views
+-----
+
+``make views`` builds the views of the routed block into ``build/views``, and ``make check-views`` checks them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``mtr.gds``
+     - The GDS that sign-off read. The register files are empty cells named ``fakeregfile_128x64``, to be replaced by the memory's own layout.
+   * - ``mtr.lef``
+     - Abstract: the outline, the 292 signal pins with their layers, VDD and VSS on the M7 straps, and obstructions over the whole block on M1 to M7.
+   * - ``mtr_ss.lib``, ``mtr_tt.lib``, ``mtr_ff.lib``
+     - Timing models of the functional mode, each written with only its own corner loaded and from constraints without a driving cell on the ports.
+   * - ``mtr.v``, ``mtr_physical.v``
+     - The routed netlist, without and with fillers, taps and supplies.
+   * - ``mtr_ss.spef``, ``mtr_tt.spef``, ``mtr_ff.spef``
+     - Parasitics of the routed block. The kit has one extraction model, so the three files carry the same wires.
+   * - ``mtr_func.sdc``, ``mtr_shift.sdc``
+     - Standalone constraints of each mode: the clocks, the uncertainty between them, and the port budgets with the clock latencies resolved to numbers.
+
+The checks compare the LEF's pins with the layout's (name, side, layer and position), the ports and directions of every view, and read each view in a fresh session of the router.
+They also time a top that holds the block once as its model and once as the routed netlist with its parasitics.
+At SS and FF no arc of the models differs from flat timing by more than 1.3 ps, against a limit of 5 ps.
+Hold inside the block is 6.2 ps at FF with the views' constraints, so a top that loses more than that on the block's inputs through its own wiring must add hold margin at the pins.
 
 Clocks
 ------
@@ -24,6 +54,26 @@ The skew between the ``clk`` and ``axi_clk`` ports at the block must stay within
 The block's constraints assume this and add the 20 ps to the setup and hold uncertainty between the two clocks in both directions.
 The block balances its two trees against each other inside, so the chip only needs to hold the skew at the ports.
 
+Each tree's insertion delay is measured from its port, driven by a ``BUFx4_ASAP7_75t_R``, to the clock pins of the registers, with extracted wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - ``clk`` mean insertion (ps)
+     - ``axi_clk`` mean insertion (ps)
+   * - SS
+     - 202.6
+     - 197.5
+   * - TT
+     - 147.8
+     - 146.4
+   * - FF
+     - 118.0
+     - 116.5
+
+At SS the ``clk`` registers arrive within 193.8 to 210.4 ps and the ``axi_clk`` registers within 196.0 to 198.7 ps, and the two trees are 5.1 ps apart at the registers that cross between them.
+
 Resets
 ------
 
@@ -31,6 +81,9 @@ Resets
 - ``axi_rst_n`` is synchronous to ``axi_clk`` and must stay low for at least one ``axi_clk`` cycle.
 - Both resets must be applied together at power-up.
 - Either reset may be applied alone later, with the effects given in the interface note, "Resets". The memories keep their contents through both, so software must write all meter configurations again after a core reset.
+- After a core reset, a request may come at the first edge that registers ``rst_n`` high. Until software has configured its meter again, the request returns its input color and changes nothing.
+- After an AXI reset, the slave raises ``s_axi_awready`` and ``s_axi_arready`` once no operation remains on the core side. The first transfer needs only the handshake.
+- After both resets together, the slave raises its ready signals once the core side is empty and the released core reset has been registered into the AXI domain. Software configures every meter first, and the match stages may send requests at once.
 
 Time base
 ---------
@@ -113,15 +166,17 @@ All signal pins are on the south edge, on M5 and M7, in the match stage's lane-m
 #. lane 2, then lane 3, and lane 4 if present.
 
 Within a lane the order is ``req_valid``, ``req_meter``, ``req_length``, ``req_color``, ``res_valid``, ``res_color``.
-A five-lane copy has 292 pins, 0.240 um apart.
-Their exact positions are in the block's LEF.
+A five-lane copy has 292 pins, 0.240 um apart, from x = 11.628 um (``req_valid[0]``) to x = 127.696 um.
+``clk`` is at x = 37.356 um on M5 and ``axi_clk`` at x = 41.676 um on M5.
+Each pin is 24 nm wide on M5 or 32 nm on M7 and 84 nm or 70 nm deep, and the exact positions are in the block's LEF.
 
 Stack
 -----
 
 The block uses M1 to M7 only, and its GDS holds no shape above M7.
 Signals route on M2 to M7.
-The power grid has M1 rails and straps on M6 and M7, and the straps take at most a quarter of the tracks on each of those two layers.
+The power grid has M1 rails and straps on M6 and M7, and the straps take at most a quarter of the tracks on each of those two layers: 20.8% of M6 and 24.4% of M7 in run signoff-3.
+The block's own signals use much of the rest, so the LEF obstructs M1 to M7 over the whole block, and chip routing crosses it on M8 and above.
 
 Power
 -----
@@ -133,8 +188,35 @@ Chip integration must confirm this bump map, because the block's static drop dep
 The block's limit for static drop is 3% of 0.7 V (21 mV) on each rail, measured from the pads, at its power budget of 40 mW.
 Drops add across levels, so whatever drop the chip places between a bump and its pad must come out of the same 3%.
 
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power of the workload at TT (five lanes busy, AXI traffic)
+     - 25.95 mW, of which 15.01 mW in the ten register files at their stated 1.5 mW each, and 3.25 mW in the clock buffers and clock gates
+   * - Static drop on VDD, worst
+     - 14.2 mV (2.02%) at the top of lane 4's channel, 6.8 mV inside the limit
+   * - Static drop on VSS, worst
+     - 9.98 mV (1.43%) at the top of lane 0's channel, 11.0 mV inside the limit
+
+These figures come from run signoff-3 and rest on the assumed bump map and the register files' stated power, so they are estimates until both are confirmed.
+
+Scan
+----
+
+The block has eight scan chains of 846 or 845 flops (6,764 scan flops in all) from ``scan_in[i]`` to ``scan_out[i]``.
+Chains 2 to 5 pass from the ``clk`` tree to the ``axi_clk`` tree once each, through a lockup latch (``DLLx1_ASAP7_75t_L``), four in all.
+The ASAP7 scan flop has only an inverted output, so a chain inverts its data at every flop, and the test patterns must allow for that. The chain order is in the routed netlist.
+
+- Shift runs at 100 MHz on both clocks, with ``axi_clk`` rising with ``clk`` as in functional mode, and the shift-mode constraints give every scan port a budget of 4,000 ps.
+- ``scan_en`` high opens every clock gate and selects the scan inputs. It is held at 0 in the functional mode's timing and at 1 in the shift mode's, so its own paths are timed in neither. The test controller must change it at least one shift period (10 ns) before the next clock edge.
+- Capture at speed is not timed. A capture edge at 100 MHz with ``scan_en`` low meets the functional mode's timing.
+
 Lane count
 ----------
 
 The first synthesis (run synth-1) set ``NUM_LANES`` to 5 by the size rule of the plan (section "Lane count"), so each copy meters five ports.
 Because 128 ports do not divide by five, the last of the 26 copies meters three ports, with two of its lanes unused.
+The unused lanes' ``req_valid``, ``req_meter``, ``req_length`` and ``req_color`` inputs must be tied low, and their ``res_valid`` and ``res_color`` outputs left open.
+Software should not configure their meters. Their sweep then issues no refresh, and their stage registers stay gated.

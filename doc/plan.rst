@@ -253,7 +253,8 @@ Power grid
 
 - M1 rails carry the cells' supply along the rows.
 - Vertical M7 straps are centred on M7 tracks, and via stacks join them to the rails of their net.
-- Horizontal M6 straps are centred on a rail of their net. A strap over a rail of the other net would cut that rail off from its via stacks.
+- Horizontal M6 straps are centred on a rail of their net. A strap over a rail of the other net would cut that rail off from its via stacks. Over the macro row the pair pitch is 3.78 um (14 rows) instead of 4.86 um, because the macros draw most of the block's current from these straps.
+- A row that stops at a macro is fed from one side only, and the 18 nm M1 rail is about 70 ohm per um. Where no M7 strap of a net lies within 1 um inside such a row end, the grid stage adds a one-track M7 strap (0.032 um) of that net just inside it, clear of the other straps by 0.132 um. The frozen floorplan gets 18 of them.
 - M5 straps stand over the macros only, where they join the macros' M4 supply bars to the M6 straps. They are 0.12 um wide, VDD and VSS alternating 1.008 um apart, four of each net over a macro. Signals do not cross the macros, so these straps cost no routing that the lanes need.
 - The feed points are the chip's power bumps on M7. We assume VDD and VSS bumps alternating in a checkerboard on a 40 um grid, with the block's origin on that grid and a 20 um pad over each bump. Sign-off gets a feed point at each M6 crossing of each M7 strap of the bump's net under its pad, which is how the pad contacts those straps. Chip integration must confirm this bump map.
 
@@ -420,8 +421,8 @@ The statement of work, section 3, allows the grid at most a quarter of the track
 In the ASAP7 technology LEF both layers have a track pitch of 0.064 um, a least width and spacing of 0.032 um, legal widths of 0.032, 0.16, 0.288, 0.416 and 0.544 um, and a spacing of 0.072 um to any wire wider than 0.032 um.
 We count a track as taken where a least-width wire on it would overlap a strap or come closer than that spacing, which is within *W* / 2 + 0.088 um of the strap's centre for a strap *W* wide.
 
-- M7: straps 0.544 um wide on a track, so each covers 9 tracks and takes 11. Each net has straps 6.016 um apart (94 tracks), and VDD and VSS are half a pitch apart. The grid takes 22 of 94 tracks, 23.4%, and covers 19.1%.
-- M6: straps 0.288 um wide, the widest that keeps 0.072 um from the M6 landing of the other net's via stacks on the neighbouring rails, 0.27 um away (0.416 um would leave 0.046 um). Each strap takes 7 or 8 tracks, as the rail falls against the tracks. Each net has straps 4.86 um apart (18 rows, 75.9 tracks). Half that pitch is nine rows, an odd number, so the VDD and VSS straps each lie over a rail of their own net, which 4.32 um (16 rows) would not allow. The grid takes 14 to 16 of 75.9 tracks, 18.4% to 21.1%.
+- M7: straps 0.544 um wide on a track, so each covers 9 tracks and takes 11. Each net has straps 6.016 um apart (94 tracks), and VDD and VSS are half a pitch apart. The grid takes 22 of 94 tracks, 23.4%, and covers 19.1%. Each one-track strap at a row end takes about three tracks more over the height of the macro row.
+- M6: straps 0.288 um wide, the widest that keeps 0.072 um from the M6 landing of the other net's via stacks on the neighbouring rails, 0.27 um away (0.416 um would leave 0.046 um). Each strap takes 7 or 8 tracks, as the rail falls against the tracks. Each net has straps 4.86 um apart (18 rows, 75.9 tracks). Half that pitch is nine rows, an odd number, so the VDD and VSS straps each lie over a rail of their own net, which 4.32 um (16 rows) would not allow. The grid takes 14 to 16 of 75.9 tracks, 18.4% to 21.1%. Over the macro row the pitch is 3.78 um (14 rows, 59 tracks), so the share there rises to about a quarter, over 34 of the core's 91 um.
 
 The grid stage measures the share on the built grid by the same rule and stops when either layer passes 25%.
 
@@ -430,17 +431,20 @@ The grid stage measures the share on the built grid by the same rule and stops w
    :widths: 16 28 28 28
 
    * - Layer
-     - Derived share
      - Taken, run place-1
      - Covered, run place-1
+     - Taken, run signoff-3
+     - Covered, run signoff-3
    * - M6
-     - 18.4% to 21.1%
      - 18.7% (266 of 1,426 tracks)
      - 11.9%
+     - 20.8% (297 of 1,426 tracks)
+     - 13.1%
    * - M7
-     - 23.4%
      - 23.6% (506 of 2,145 tracks)
      - 19.3%
+     - 24.4% (523 of 2,143 tracks)
+     - 20.2%
 
 Power and IR drop
 ~~~~~~~~~~~~~~~~~
@@ -458,8 +462,10 @@ The model had a node at each crossing of M6 and M7 straps, V6 arrays of 14 cuts 
 With the M1 rails and the single-cut via stacks it gave about 16 mV against 21 mV, and about 18 mV with M6 straps 4.86 um apart and thin M5 straps over the macros, which is close to the grid as built.
 
 The block as built differs from that model in its outline, bumps, macro count and grid, and the model has not been solved again for it.
-Sign-off measured the routed block instead (run signoff-2): the workload draws 26.24 mW at TT, of which 15.01 mW are the ten macros, and the static drop is 19.5 mV on VDD and 14.4 mV on VSS, against 21 mV.
-The worst VDD drop lies at the north edge beside lane 4's macros, so the margin of 1.5 mV rests on the assumed bump map and the macros' stated power.
+Sign-off measured the routed block instead.
+In run signoff-2 the static drop was 19.5 mV on VDD and 14.4 mV on VSS, worst in the top rows of the channels between the macros, whose rails had one via stack per net.
+With the straps at the row ends and the finer M6 over the macro row, run signoff-3 measured 14.2 mV on VDD and 9.98 mV on VSS against 21 mV, for a workload of 25.95 mW at TT, of which 15.01 mW are the ten macros.
+About 11 mV of the VDD drop is the macros' current carried north from the bumps, so the margin of 6.8 mV rests on the assumed bump map and the macros' stated power.
 
 Lane count
 ~~~~~~~~~~
@@ -470,3 +476,21 @@ At the first synthesis we chose the count whose synthesized logic cells (buffers
 Run synth-1 measured both counts (see "Area and outline"). Five lanes fall 25,008 short of 50,000 and four lanes 30,073 short, so ``NUM_LANES`` is 5, which is the default of the RTL and of the flow.
 A five-lane copy meters five ports, with ten macros and 292 pins, and the chip needs 26 copies for its 128 ports, with two lanes of the last copy unused.
 The floorplan, pin order, grid and testbench follow ``NUM_LANES``, so the choice needed no new plan.
+
+Layout stages
+-------------
+
+The flow runs in stages, each saving its database: floorplan, power grid, scan swap, placement, scan stitch, placement repair, clock trees, routing, finishing and the ECO stage.
+The ECO stage times the finished layout in both modes at SS and FF, one corner in a session of its own as sign-off does.
+Where a margin of the flow, a slew or a capacitance limit is missed, it repairs only those endpoints on the routed database, with unchanged cells locked, and routes again only the nets whose pins changed.
+With nothing to repair it copies the finished layout unchanged. Its output is the final layout, which the GDS, the views and sign-off read.
+
+Changes after freeze
+~~~~~~~~~~~~~~~~~~~~
+
+Once the design is signed off, its RTL, scripts and routed layout are frozen, and a later change does not edit them, so that make still rebuilds the signed-off database.
+
+- A functional change, or a change to a test, is a patch in ``eco/`` that make applies to a copy of the frozen files in the build folder.
+- The layout is not made again. A script works on the routed database. For a functional change, the patched RTL is synthesized and the changed registers' fan-in cones are copied into the database, because no tool computes the patch. A metal-only change keeps every cell where it stands and changes wires and vias only.
+- Timing is repaired only where the change misses a margin, and only the changed nets are routed again.
+- The change has its own sign-off configuration with the same limits. Its ``[frozen]`` table names the signed-off database and what must stay as it was (logic, pins and outline, or the base layers for a metal-only change). It also has its own make targets and build folder, so the frozen results are never overwritten.

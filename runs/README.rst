@@ -69,3 +69,30 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0 (router's check and sign-off's drc)
      - die 139.644 x 93.960 um
+   * - `route-2 <route-2.rst>`_
+     - 71c60fb, in a separate build folder
+     - Frozen outline, macros clear of the M5 tracks, no V4 blockage
+     - +81.5
+     - 0.0
+     - +6.7 (FF)
+     - 0
+     - 0 (router's check and sign-off's drc)
+     - 7,720 cells and macros, 62% of the core
+   * - `signoff-3 <signoff-3.rst>`_
+     - 0e98b5c, clean checkout
+     - Full sign-off at the corrected limits, new grid; SIGNOFF PASS
+     - +87.6
+     - 0.0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 4,846.0 cells
+   * - `drc-draws <drc-draws.rst>`_
+     - 0e98b5c
+     - DRC alone on seeds 3, 4 and 5 of the signoff-3 layout
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in each draw
+     - as signoff-3
