@@ -122,7 +122,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(equiv_run)
 
 ci: tools-present unit bench check-stack-fault layout check-floorplan check-floorplan-fault check-flow-faults early \
-	gds check-clock-tree check-clock-tree-fault check-gds check-gds-fault check-sources \
+	gds check-eco-repair check-eco-fault check-clock-tree check-clock-tree-fault check-gds check-gds-fault check-sources \
 	views check-views check-views-fault \
 	scan-shift scan-shift-fault reset-x reset-x-fault vt-share vt-share-fault equiv
 

@@ -104,18 +104,20 @@ foreach net [$block getNets] {
 
 # REPAIR
 # Repairs move no cell that they do not change, so that the cells beside V1
-# blockages stay where the route stage left them.
+# blockages stay where the route stage left them. They aim a little above the
+# margins, because routing the new cells and extracting again moves slack by
+# a few tenths of a ps.
 set_global_routing_layer_adjustment $signal_layers $global_route_adjustment
 global_route -start_incremental
 if {[dict exists $misses slew] || [dict exists $misses capacitance]} {
   repair_design
 }
 if {[dict exists $misses setup]} {
-  repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves -skip_placing_again
+  repair_timing -setup -setup_margin [expr {$eco_setup_margin + $eco_route_allowance}] -skip_cell_moves -skip_placing_again
 }
 lassign [worst_slacks] setup hold
 if {[dict exists $misses hold] || $hold < $eco_hold_margin} {
-  repair_timing -hold -hold_margin $eco_hold_margin -hold_missed_only -skip_cell_moves -skip_placing_again
+  repair_timing -hold -hold_margin [expr {$eco_hold_margin + $eco_route_allowance}] -hold_missed_only -skip_cell_moves -skip_placing_again
 }
 puts [slack_line "repaired"]
 lap "repair"

@@ -34,3 +34,37 @@ $(LAYOUT_ECO).def $(LAYOUT_ECO).v $(LAYOUT_ECO).spef $(LAYOUT_DIR)/reports/10_cl
 eco: $(LAYOUT_ECO).odb
 
 .PHONY: eco
+
+# ECO DEMONSTRATIONS
+# On a copy of the finished layout, a hold margin above the layout's own FF
+# hold slack must make the stage repair, route again cleanly and meet the
+# margin. A setup margin beyond reach must stop it.
+ECO_DEMO := $(LAYOUT_DIR)/faults/eco
+ECO_DEMO_HOLD_MARGIN := 12
+ECO_DEMO_SETUP_MARGIN := 200
+
+define eco_demo_copy
+	rm -rf $(1) && mkdir -p $(1)/reports
+	cp $(ECO_INPUT).odb $(ECO_INPUT).def $(ECO_INPUT).v $(ECO_INPUT).spef $(1)/
+	cp $(LAYOUT_DIR)/reports/9_clock_arrivals.tsv $(1)/reports/
+endef
+
+check-eco-repair: $(ECO_INPUT).odb
+	$(call eco_demo_copy,$(ECO_DEMO)/hold)
+	$(MAKE) --no-print-directory -o $(ECO_DEMO)/hold/9_finish.odb eco LAYOUT_DIR=$(ECO_DEMO)/hold \
+		ECO_HOLD_MARGIN=$(ECO_DEMO_HOLD_MARGIN) > $(ECO_DEMO)/hold.log 2>&1 || { tail -20 $(ECO_DEMO)/hold.log; exit 1; }
+	grep -q "^ECO: hold fails" $(ECO_DEMO)/hold/logs/10_eco.log
+	grep -q "^router violations: 0$$" $(ECO_DEMO)/hold/logs/10_eco.log
+	! cmp -s $(ECO_DEMO)/hold/9_finish.odb $(ECO_DEMO)/hold/10_eco.odb
+	grep -h "^ECO timing 10_eco" $(ECO_DEMO)/hold/logs/10_eco_timing_10_eco_*.log
+	@echo "the ECO stage repaired hold to $(ECO_DEMO_HOLD_MARGIN) ps and routed again cleanly"
+
+check-eco-fault: $(ECO_INPUT).odb
+	$(call eco_demo_copy,$(ECO_DEMO)/setup)
+	! $(MAKE) --no-print-directory -o $(ECO_DEMO)/setup/9_finish.odb eco LAYOUT_DIR=$(ECO_DEMO)/setup \
+		ECO_SETUP_MARGIN=$(ECO_DEMO_SETUP_MARGIN) > $(ECO_DEMO)/setup.log 2>&1
+	grep -q "10_eco still fails at slow in mode func" $(ECO_DEMO)/setup.log
+	test ! -e $(ECO_DEMO)/setup/10_eco.odb
+	@echo "the ECO stage stopped on a setup margin of $(ECO_DEMO_SETUP_MARGIN) ps that it could not meet"
+
+.PHONY: check-eco-repair check-eco-fault

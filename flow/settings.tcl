@@ -107,3 +107,6 @@ set cell_cut_corner         0.023  ;# um, least corner gap between V1 cuts on ne
 
 # FINISH
 set filler_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}   ;# no decaps after routing, which can break spacing to wires
+
+# ECO
+set eco_route_allowance 2   ;# ps above the margins that repair aims at
