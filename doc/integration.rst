@@ -30,10 +30,10 @@ Views
    * - ``mtr_func.sdc``, ``mtr_shift.sdc``
      - Standalone constraints of each mode: the clocks, the uncertainty between them, and the port budgets with the clock latencies resolved to numbers.
 
-The checks compare the LEF's pins with the layout's (name, side, layer and position), the ports and directions of every view, and read each view in a fresh session of the router.
+The checks compare the LEF's pins with the layout's (name, side, layer and position), the ports and directions of every view, and read each view in a fresh session of the router shell.
 They also time a top that holds the block once as its model and once as the routed netlist with its parasitics.
 At SS and FF no arc of the models differs from flat timing by more than 1.3 ps, against a limit of 5 ps.
-Hold inside the block is 6.2 ps at FF with the views' constraints, so a top that loses more than that on the block's inputs through its own wiring must add hold margin at the pins.
+Hold inside the block has 6.2 ps of slack at FF with the views' constraints (6.8 ps in sign-off), and that is all the margin the block leaves for the top. The top should time at least one copy flat, with the routed netlist and its parasitics, before it trusts the models for hold.
 
 Clocks
 ------
@@ -193,7 +193,7 @@ Drops add across levels, so whatever drop the chip places between a bump and its
 
    * - Figure
      - Value
-   * - Power of the workload at TT (five lanes busy, AXI traffic)
+   * - Power of the bench's workload run at TT (five updates per cycle)
      - 25.95 mW, of which 15.01 mW in the ten register files at their stated 1.5 mW each, and 3.25 mW in the clock buffers and clock gates
    * - Static drop on VDD, worst
      - 14.2 mV (2.02%) at the top of lane 4's channel, 6.8 mV inside the limit
