@@ -42,8 +42,8 @@ Rows R1 to R8 come from the first review and rows S1 and S2 from a second review
    * - R6
      - 60 mW fed through about 3.6 VDD bumps on a 50 um alternating grid, one feed point each, into a mesh of about 4 ohm per square. A nodal solve gave 47 mV of static drop against the limit of 21 mV.
      - high
-     - The bump map is assumed to be a 40 um checkerboard with the block origin on the grid and a 20 um pad per bump, fed along the M7 straps under each pad. The grid is planned near the 25% track limit, and the budget is 40 mW. Run signoff-2 measured 26.24 mW and a static drop of 19.5 mV on VDD and 14.4 mV on VSS. The bump map is an integration assumption.
-     - sign-off's IR and power checks in run signoff-2 (feed points from the bump map), and the grid stage's track-share report for M6 and M7 (run place-1)
+     - The bump map is assumed to be a 40 um checkerboard with the block origin on the grid and a 20 um pad per bump, fed along the M7 straps under each pad. The grid is planned near the 25% track limit, and the budget is 40 mW. Run signoff-2 measured 26.24 mW and a static drop of 19.5 mV on VDD and 14.4 mV on VSS. One-track M7 straps at the channel row ends and finer M6 straps over the macro row then brought it to 14.2 mV and 9.98 mV at 25.95 mW (run signoff-3). The bump map is an integration assumption.
+     - sign-off's IR and power checks in runs signoff-2 and signoff-3 (feed points from the bump map), and the grid stage's track-share report for M6 and M7 (run signoff-3)
    * - R7
      - The kit's macro Liberty gives 1.345 pJ per clock edge on each clock pin, about 4.3 mW a macro, and sign-off adds its macro power figure on top, so eight macros count about 46 mW instead of 12 mW.
      - medium
