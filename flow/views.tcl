@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] settings.tcl]
 
-set final [setting_from_env LAYOUT_FINAL $layout_dir/9_finish]
+set final [setting_from_env LAYOUT_FINAL $layout_dir/10_eco]
 set views_dir [setting_from_env VIEWS_DIR build/views]
 
 read_db $final.odb

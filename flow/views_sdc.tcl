@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] corners.tcl]
 
-set final [setting_from_env LAYOUT_FINAL $layout_dir/9_finish]
+set final [setting_from_env LAYOUT_FINAL $layout_dir/10_eco]
 set mode [setting_from_env VIEW_MODE func]
 set out_file [setting_from_env VIEW_SDC build/views/${top_module}_$mode.sdc]
 
