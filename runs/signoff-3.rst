@@ -14,7 +14,7 @@ Verdict::
              hold_slack_ns=0.006798 timed_endpoints=28802 exceptions=2 excepted_endpoints=0
 
 The ECO stage found nothing to repair (``ECO: nothing to repair, 10_eco is a copy of 9_finish``), so the signed-off layout is the finished one.
-The DEF of this run is byte-identical to that of the working build from which the views and the DRC draws below were made; the GDS files differ only in their date stamps.
+The DEF of this run is byte-identical to that of the working build from which the views and the DRC draws of run drc-draws were made; the GDS files differ only in their date stamps.
 
 Static drop
 -----------
