@@ -38,82 +38,17 @@ puts "antenna violations after global route: [check_antennas]"
 # not state. Each such spot gets a V1 blockage before detailed routing, and
 # the cells may not move after it.
 set cut_layer [[ord::get_db_tech] findLayer $cell_cut_layer]
-set pin_layer [$cut_layer getLowerLayer]
-set cut [$cut_layer getWidth]
-set half [expr {$cut / 2}]
-set reach [dbu $cell_cut_corner]
-set track_ys [lsort -integer [[$block findTrackGrid [$cut_layer getUpperLayer]] getGridY]]
-
-set cell_cuts [dict create]
-set cell_pins [dict create]
-foreach master [lsort -unique [lmap inst [$block getInsts] {$inst getMaster}]] {
-  set cuts {}
-  set pins {}
-  foreach mterm [$master getMTerms] {
-    set signal [expr {[$mterm getSigType] ni {POWER GROUND}}]
-    foreach mpin [$mterm getMPins] {
-      foreach box [$mpin getGeometry] {
-        if {[$box getTechLayer] eq $cut_layer} {
-          lappend cuts [box_corners $box]
-        } elseif {$signal && [$box getTechLayer] eq $pin_layer} {
-          lappend pins [box_corners $box]
-        }
-      }
-    }
-  }
-  foreach box [$master getObstructions] {
-    if {[$box getTechLayer] eq $cut_layer} {
-      lappend cuts [box_corners $box]
-    }
-  }
-  if {[llength $cuts] > 0} {
-    dict set cell_cuts $master $cuts
-    dict set cell_pins $master $pins
-  }
-}
-
 set spots 0
 set guarded_cells {}
 foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {![dict exists $cell_cuts $master]} {
+  if {[llength [lindex [master_cell_cuts [$inst getMaster]] 0]] == 0} {
     continue
   }
-  set bbox [$inst getBBox]
-  set cuts [lmap box [dict get $cell_cuts $master] {placed_box $inst $box}]
-  foreach pin [dict get $cell_pins $master] {
-    lassign [placed_box $inst $pin] pin_x0 pin_y0 pin_x1 pin_y1
-    if {$pin_x1 - $pin_x0 < $cut} {
-      continue
-    }
-    foreach y $track_ys {
-      if {$y - $half < $pin_y0 || $y + $half > $pin_y1} {
-        continue
-      }
-      foreach box $cuts {
-        lassign $box cut_x0 cut_y0 cut_x1 cut_y1
-        set center_x [expr {($cut_x0 + $cut_x1) / 2}]
-        set offset_y [expr {abs($y - ($cut_y0 + $cut_y1) / 2)}]
-        # Cuts on one track only must not overlap; the LEF spacing holds the rest.
-        if {$offset_y < $cut} {
-          set span [expr {$cut - 1}]
-        } elseif {$offset_y - $cut < $reach} {
-          set gap_y [expr {$offset_y - $cut}]
-          set span [expr {$cut + int(ceil(sqrt($reach * $reach - $gap_y * $gap_y))) - 1}]
-        } else {
-          continue
-        }
-        set low [expr {max($pin_x0 + $half, $center_x - $span)}]
-        set high [expr {min($pin_x1 - $half, $center_x + $span)}]
-        if {$low > $high || ($low == $center_x && $high == $center_x)} {
-          continue
-        }
-        odb::dbObstruction_create $block $cut_layer [expr {$low - $half}] [expr {$y - $half}] \
-          [expr {$high + $half}] [expr {$y + $half}]
-        incr spots
-      }
-    }
+  foreach box [cell_cut_blockages $inst] {
+    odb::dbObstruction_create $block $cut_layer {*}$box
+    incr spots
   }
+  set bbox [$inst getBBox]
   lappend guarded_cells $inst [list [$bbox xMin] [$bbox yMin] [$inst getOrient]]
 }
 puts "V1 blockages beside cell cuts: $spots, [dict size $guarded_cells] cells with cuts of their own"

@@ -257,7 +257,12 @@ proc box_corners {box} {
 }
 
 # A master's own V1 cuts and the M1 shapes of its signal pins; most masters have no cuts.
+# The answer is kept for each master.
+set ::master_cell_cuts_seen [dict create]
 proc master_cell_cuts {master} {
+  if {[dict exists $::master_cell_cuts_seen $master]} {
+    return [dict get $::master_cell_cuts_seen $master]
+  }
   set cut_layer [[ord::get_db_tech] findLayer $::cell_cut_layer]
   set pin_layer [$cut_layer getLowerLayer]
   set cuts {}
@@ -279,6 +284,7 @@ proc master_cell_cuts {master} {
       lappend cuts [box_corners $box]
     }
   }
+  dict set ::master_cell_cuts_seen $master [list $cuts $pins]
   return [list $cuts $pins]
 }
 
