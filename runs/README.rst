@@ -96,3 +96,12 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0 in each draw
      - as signoff-3
+   * - `release-1.0 <release-1.0.rst>`_
+     - 2349b28, clean checkout
+     - Release 1.0: sign-off, then sign-off with ``--release``, then the views and their checks; SIGNOFF PASS with nothing open
+     - +87.6
+     - 0.0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 4,846.0 cells (the layout of signoff-3)
