@@ -4,7 +4,7 @@ Barrhead-MTR integration notes
 Each copy of Barrhead-MTR meters five 400G ports, and the chip places 26 copies for its 128 ports.
 A copy is a hard block on the stack cut to M7, 139.428 x 93.960 um, with all signal pins on its south edge, facing the match stages of its five ports.
 The ports and registers are specified in the interface note.
-Figures below come from the layout of run signoff-3 and from the views built from it.
+Figures below come from the released layout (release 1.0, run release-1.0) and from the views built from it in that run; the layout is the same as that of run signoff-3.
 
 Views
 -----
@@ -175,7 +175,7 @@ Stack
 
 The block uses M1 to M7 only, and its GDS holds no shape above M7.
 Signals route on M2 to M7.
-The power grid has M1 rails and straps on M6 and M7, and the straps take at most a quarter of the tracks on each of those two layers: 20.8% of M6 and 24.4% of M7 in run signoff-3.
+The power grid has M1 rails and straps on M6 and M7, and the straps take at most a quarter of the tracks on each of those two layers: 20.8% of M6 and 24.4% of M7 in runs signoff-3 and release-1.0.
 The block's own signals use much of the rest, so the LEF obstructs M1 to M7 over the whole block, and chip routing crosses it on M8 and above.
 
 Power
@@ -200,7 +200,7 @@ Drops add across levels, so whatever drop the chip places between a bump and its
    * - Static drop on VSS, worst
      - 9.98 mV (1.43%) at the top of lane 0's channel, 11.0 mV inside the limit
 
-These figures come from run signoff-3 and rest on the assumed bump map and the register files' stated power, so they are estimates until both are confirmed.
+These figures come from run release-1.0 and rest on the assumed bump map and the register files' stated power, so they are estimates until both are confirmed.
 
 Scan
 ----
