@@ -3,8 +3,11 @@ SYNTH := gatesyn
 SYNTH_EFFORT ?= medium
 SYNTH_VT ?= LVT
 synth_version = $(SYNTH) --version
-synth_run = $(SYNTH) tools/synth.tcl out $(SYNTH_DIR) lanes $(NUM_LANES) threads $(THREADS) \
-	platform $(STACK_DIR) sdc $(FUNC_SDC) vt "$(SYNTH_VT)" effort $(SYNTH_EFFORT) rtl "$(RTL_FILES)"
+synth_run = $(call synth_run_in,$(SYNTH_DIR),$(RTL_FILES))
+
+# $(call synth_run_in,FOLDER,RTL FILES): synthesis of other sources, such as a patched copy
+synth_run_in = $(SYNTH) tools/synth.tcl out $(1) lanes $(NUM_LANES) threads $(THREADS) \
+	platform $(STACK_DIR) sdc $(FUNC_SDC) vt "$(SYNTH_VT)" effort $(SYNTH_EFFORT) rtl "$(2)"
 
 # PLACE AND ROUTE SHELL
 # It takes OpenROAD's command line and Tcl, so the flow's scripts run in either shell.
@@ -21,9 +24,12 @@ sim_run = $(SIM) sim
 EQUIV := eqcheck
 EQUIV_WALL_S ?= 1800
 equiv_version = $(EQUIV) --version
-equiv_run = python3 tools/eqcheck.py --synth $(SYNTH) --equiv $(EQUIV) --netlist $(EQUIV_NETLIST) \
-	--stages $(SYNTH_DIR)/stages --platform $(STACK_DIR) --work $(EQUIV_DIR) --lanes $(NUM_LANES) \
-	--vt "$(SYNTH_VT)" --threads $(THREADS) --wall $(EQUIV_WALL_S) $(RTL_FILES)
+equiv_run = $(call equiv_run_on,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(RTL_FILES))
+
+# $(call equiv_run_on,NETLIST,SYNTHESIS STAGES,WORK FOLDER,RTL FILES)
+equiv_run_on = python3 tools/eqcheck.py --synth $(SYNTH) --equiv $(EQUIV) --netlist $(1) \
+	--stages $(2) --platform $(STACK_DIR) --work $(3) --lanes $(NUM_LANES) \
+	--vt "$(SYNTH_VT)" --threads $(THREADS) --wall $(EQUIV_WALL_S) $(4)
 
 # $(call sim_unit,TOP,PARAMETERS,SEED,FILES): compiles and runs a unit bench,
 # exit 1 on an error or a failed assertion
