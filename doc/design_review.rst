@@ -37,7 +37,7 @@ Rows R1 to R8 come from the first review and rows S1 and S2 from a second review
    * - R5
      - A core reset held for 80,000 ticks with no refresh while the memories keep 1,000 tokens. The first request after it sees an elapsed time of 14,464 and 15,464 tokens instead of a full bucket, and a conforming packet is marked down.
      - high
-     - A configured flag for each meter in flip-flops, cleared by the core reset and set by a configuration write. A request to an unconfigured meter returns its input color and changes nothing, and the sweep skips it.
+     - A configured flag for each meter in flip-flops, cleared by the core reset and set by a configuration write. A request to an unconfigured meter returns red in release 1.1 (its input color in release 1.0) and changes nothing, and the sweep skips it.
      - reset_core run
    * - R6
      - 60 mW fed through about 3.6 VDD bumps on a 50 um alternating grid, one feed point each, into a mesh of about 4 ohm per square. A nodal solve gave 47 mV of static drop against the limit of 21 mV.
@@ -64,3 +64,41 @@ Rows R1 to R8 come from the first review and rows S1 and S2 from a second review
      - high
      - The write goes to the configuration memory at its own RD edge with its read disabled, and the new word travels down the pipeline to its DC stage. No write then meets an older operation's read of the same word. The configuration memory's wrapper asserts in simulation that no read and write of one word happen at one edge, and the wrapper's unit test shows the assertion firing on a colliding access.
      - cfg_collide run, with the assertion on in every bench run
+
+The section of the plan on release 1.1 was reviewed in the same way, by a reviewer who worked from the statement of work and the plan alone.
+Rows E1 to E5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - The RTL patch changes the select that loads ``up_color``, while the layout edit gates the input of ``res_color`` with ``wb_configured``. With ``ac_configured`` at 0 and input color 0, ``up_color``'s next state is red in the patched RTL and green in the layout, and the reverse holds for ``res_color``, so the register-by-register proof fails although the ports agree.
+     - high
+     - The patch and the edit act on one register, ``up_color``, with ``ac_configured`` as the flag. The ECO script finds both by instance name and stops if one is missing, and the edited netlist is proved equal to the patched RTL before routing.
+     - ``make eco1-equiv`` before routing, ``make check-eco1-fault`` (the edit moved to ``res_color`` with ``wb_configured`` must fail that proof), and sign-off's equiv and rtl checks of ``mtr_eco1`` (run release-1.1)
+   * - E2
+     - An edit of the form "flag ? D : red" at ``res_color`` gives red whenever the stage's flag is 0, as in an idle lane after a core reset, so ``res_color`` shows 2 while ``res_valid`` is low.
+     - medium
+     - The edit sits at ``up_color`` (E1), so the output register still forces ``res_color`` to 0 outside a result.
+     - the patched testbench's reset_core run and every other run, which check ``res_color`` = 0 in every cycle with ``res_valid`` low, idle lanes after a core reset and refresh and AXI cycles included
+   * - E3
+     - Bounds on cells added and nets rerouted taken from two gates a lane miss on the first real run, because the router also moves neighbouring wires and can ask for untouched nets to be routed again, and new short paths may need hold buffers.
+     - medium
+     - The bounds are a trial run's figures plus a stated margin. The script connects the new cells' supplies, repairs with buffers only where a margin is missed, and routes again whatever the router asks for.
+     - run eco1-trial, and sign-off's frozen and goals checks of ``mtr_eco1`` (run release-1.1)
+   * - E4
+     - A configuration under a new name that includes no locked limits file has limits of its own, and its targets could be changed by the team that must meet them.
+     - medium
+     - In part. ``mtr_eco1`` includes the locked limits file unchanged, which the lock check counts as locked. The ECO's own goals on the frozen check's figures stay in its configuration, as a later change's targets do, and are not targets of the statement of work. The patched RTL is not locked, and the equivalence checks prove every change it makes.
+     - sign-off's lock check on ``mtr_eco1``
+   * - E5
+     - The interface note, from which the testbench is written, would still give the input color for an unconfigured meter, and the scan shift, four-state and GDS-stack checks were not said to run on the ECO's netlist and GDS.
+     - low
+     - The documents are changed in place and give both releases' results. ``make signoff`` runs the project's own checks on both layouts. A state read of an unconfigured meter still returns zero.
+     - ``make signoff``, which runs scan shift, the four-state reset check, GDS stack, SLVT share and clock-tree checks on both layouts, and the documents at release 1.1

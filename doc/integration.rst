@@ -35,6 +35,14 @@ They also time a top that holds the block once as its model and once as the rout
 At SS and FF no arc of the models differs from flat timing by more than 1.3 ps, against a limit of 5 ps.
 Hold inside the block has 6.2 ps of slack at FF with the views' constraints (6.8 ps in sign-off), and that is all the margin the block leaves for the top. The top should time at least one copy flat, with the routed netlist and its parasitics, before it trusts the models for hold.
 
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is made by an ECO on the routed layout of release 1.0, which adds gates in each lane and moves no cell (plan, "Release 1.1: unconfigured meters mark red").
+``make eco1-views`` builds the same set of views from the ECO's layout into ``build/eco1/views``.
+Its ports, pins, pin order, outline and clock trees are those of release 1.0, so the pins and outline given in these notes hold for both releases.
+The timing, power and drop figures in these notes are those of release 1.0.
+
 Clocks
 ------
 
@@ -81,7 +89,7 @@ Resets
 - ``axi_rst_n`` is synchronous to ``axi_clk`` and must stay low for at least one ``axi_clk`` cycle.
 - Both resets must be applied together at power-up.
 - Either reset may be applied alone later, with the effects given in the interface note, "Resets". The memories keep their contents through both, so software must write all meter configurations again after a core reset.
-- After a core reset, a request may come at the first edge that registers ``rst_n`` high. Until software has configured its meter again, the request returns its input color and changes nothing.
+- After a core reset, a request may come at the first edge that registers ``rst_n`` high. Until software has configured its meter again, the request returns red and changes nothing. Release 1.0 returned the input color instead, so its traffic passed unpoliced until the tables were written again.
 - After an AXI reset, the slave raises ``s_axi_awready`` and ``s_axi_arready`` once no operation remains on the core side. The first transfer needs only the handshake.
 - After both resets together, the slave raises its ready signals once the core side is empty and the released core reset has been registered into the AXI domain. Software configures every meter first, and the match stages may send requests at once.
 

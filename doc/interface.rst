@@ -6,6 +6,7 @@ Each lane takes one meter request per core cycle and returns one result color a 
 An AXI4-Lite slave writes meter configuration and reads meter state.
 This note gives what is seen at the ports and registers, and the outcome wherever two requests can meet on one meter or resource.
 The arithmetic of a meter is in the plan (section "Meter arithmetic"), and is repeated here only where a port shows it.
+The note describes release 1.1. Release 1.0 differs only in the color returned for a request to an unconfigured meter, which is given beside release 1.1's wherever it appears.
 
 Clocks and resets
 -----------------
@@ -134,7 +135,7 @@ In particular, requests to one meter on consecutive cycles are metered exactly a
    * - Request
      - lane port
      - Refill, clamp, compare, decrement, result color
-     - Result color equals the input color (3 becomes red); the meter is unchanged
+     - Result color red (2), whatever the input color and the color-aware bit left in the configuration memory; the meter is unchanged. Release 1.0 returned the input color (3 as red)
    * - Refresh
      - refresh sweep
      - Refill and clamp, as a request of zero length with no result
@@ -392,6 +393,8 @@ Requests that meet
      - The refresh changes no later result, because refills of whole granularity periods add exactly and the clamp is applied to a sum
    * - Configuration write and requests to its meter
      - Requests sampled before the operation entered the lane use the old configuration and state; those after it use the new configuration, starting from full buckets. A request sampled between the write's acceptance on AW and W and its response may be on either side, so the order is free. Every request sampled after the response has been seen uses the new configuration
+   * - Configuration write to an unconfigured meter and requests to it
+     - A request sampled before the write entered the lane sees the meter unconfigured, so it returns red (release 1.0: its input color) and leaves the meter unchanged. A request sampled after the write's response has been seen is metered with the new configuration, starting from full buckets. A request sampled between the write's acceptance on AW and W and its response may see either, so the order is free
    * - Configuration write and a request that read the same configuration word one cycle earlier
      - The request uses the old configuration. The write never reaches the memory at the edge where an older request reads the word
    * - State read and requests to its meter
@@ -413,7 +416,7 @@ Core reset (``rst_n`` low)
 - Every configured flag is cleared. The memories keep their contents.
 - The AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while the core reset, registered into the AXI domain, is asserted.
 - An AXI transfer that the slave has already accepted completes with SLVERR and zero data. The configuration write that it carried may or may not have reached the lane, and if it did, the core reset cleared its configured flag.
-- A request sampled at the first edge that registers ``rst_n`` high is metered normally, against an unconfigured meter unless a configuration write has been taken since.
+- A request sampled at the first edge that registers ``rst_n`` high is taken normally. Its meter is unconfigured unless a configuration write of that meter has entered the lane since, so the request returns red and changes nothing. Release 1.0 returned the input color (3 as red). The color-aware bit that the configuration memory still holds from before the reset has no effect on this result.
 
 AXI reset (``axi_rst_n`` low)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~

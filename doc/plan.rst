@@ -174,7 +174,9 @@ Configured flags
 
 Each lane keeps a configured flag for each of its 128 meters in flip-flops.
 A core reset clears all flags, and a configuration write sets its meter's flag.
-A request to an unconfigured meter returns its input color (3 becomes red) and writes nothing, a state read returns zero, and the sweep issues no refresh to it.
+A request to an unconfigured meter returns red (2), whatever its input color and the color-aware bit that the configuration memory may still hold, and writes nothing.
+Release 1.0 returned the input color (3 as red) instead (see "Release 1.1: unconfigured meters mark red").
+A state read of an unconfigured meter returns zero, and the sweep issues no refresh to it.
 The flags exist because a core reset may be held for longer than a wrap while the memories keep their words.
 Software writes all configurations again after a core reset, which also initializes the state.
 
@@ -428,7 +430,7 @@ The grid stage measures the share on the built grid by the same rule and stops w
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 21 21 21 21
 
    * - Layer
      - Taken, run place-1
@@ -493,6 +495,84 @@ Once the design is signed off, its RTL, scripts and routed layout are frozen, an
 Release 1.0 (commit 2349b28, tagged ``release-1.0``, run release-1.0) is the frozen base for such changes.
 
 - A functional change, or a change to a test, is a patch in ``eco/`` that make applies to a copy of the frozen files in the build folder.
-- The layout is not made again. A script works on the routed database. For a functional change, the patched RTL is synthesized and the changed registers' fan-in cones are copied into the database, because no tool computes the patch. A metal-only change keeps every cell where it stands and changes wires and vias only.
-- Timing is repaired only where the change misses a margin, and only the changed nets are routed again.
-- The change has its own sign-off configuration with the same limits. Its ``[frozen]`` table names the signed-off database and what must stay as it was (logic, pins and outline, or the base layers for a metal-only change). It also has its own make targets and build folder, so the frozen results are never overwritten.
+- The layout is not made again. A script works on the routed database. For a functional change, the script adds the smallest logic that gives the patched function at the changed registers, because no tool computes the patch, and the patched RTL is synthesized as the reference of the equivalence check. A metal-only change keeps every cell where it stands and changes wires and vias only.
+- Timing is repaired only where the change misses a margin, and only the changed nets, with any that the router asks for, are routed again.
+- The change has its own sign-off configuration with the same limits. Its ``[frozen]`` table names the signed-off database and what must stay as it was (at least ports, pins and outline, and the base layers for a metal-only change). It also has its own make targets and build folder, so the frozen results are never overwritten.
+
+Release 1.1: unconfigured meters mark red
+-----------------------------------------
+
+Release 1.1 changes one behaviour of release 1.0 by a functional ECO.
+A request to an unconfigured meter returns red (2), whatever its input color and whether the meter would be color-aware if it were configured.
+Release 1.0 returned the input color, with 3 taken as red.
+The configuration memory keeps its old word through a core reset, so the color-aware bit read for such a meter is stale and must not count.
+
+We make the change so that no traffic passes unpoliced while its meter holds no configuration.
+That happens between a core reset and the moment software has written the tables again, and at any meter index that software never configured.
+Everything else that the interface note gives stays as it was, the latency of nine cycles and the zero on ``res_color`` outside a result included.
+
+Where it acts
+~~~~~~~~~~~~~
+
+- The update unit forms the result color in AC by a select on the operation's configured flag, ``ac_configured``, which gives the meter's color when the flag is set and the input color when it is clear. That select loads ``up_color`` at the UP edge. Release 1.1 puts red in place of the input color.
+- In gates, bit 1 of ``up_color``'s input becomes release 1.0's input OR NOT ``ac_configured``, and bit 0 becomes release 1.0's input AND ``ac_configured``. On the routed netlist that is about two gates a lane in front of ``up_color``'s two flops.
+- The RTL patch and the layout edit act on this one register with this one flag. Sign-off proves the netlist against the RTL register by register, so an edit elsewhere (at ``res_color`` with ``wb_configured``, say) fails the proof although the ports agree.
+- The OUT stage still forces ``res_color`` to 0 outside a result, so bubbles, refreshes and AXI operations keep 0. An edit at the output register would have shown red in idle cycles after a core reset.
+- No register is added. The scan chains, clock gates and clock trees do not change.
+
+How it is made
+~~~~~~~~~~~~~~
+
+Release 1.0's RTL, scripts and sign-off configuration stay as they are, make still rebuilds its database, and ``signoff/mtr.toml`` still judges it.
+
+- ``eco/eco1/rtl.patch`` holds the RTL change, and ``eco/eco1/bench.patch`` the changes to the reference model, the testbench and the unit benches. Make applies both to a copy in ``build/eco1/``.
+- The patched copy is synthesized with the frozen synthesis script. That netlist serves only as the reference of the equivalence check and is never placed.
+- The ECO script starts from release 1.0's routed database (``build/layout/10_eco``). Its results go to build folders of its own, so the frozen results are never overwritten.
+
+The script takes these steps:
+
+#. Find ``up_color``'s two flops and ``ac_configured`` in each lane by instance name, and stop if any of them is missing.
+#. Add the gates in front of ``up_color``, place them in free sites with every other cell locked, and connect their supplies.
+#. Prove the edited netlist equal to the patched RTL with the equivalence checker, before any routing, so that a wrong edit shows within minutes.
+#. Route the nets that the edit touched, and any others that the router asks to route again.
+#. Time the layout, and repair with buffers only where a margin is missed.
+#. Fill, and write the GDS.
+
+The layout has no spare cells, so a metal-only change is not possible. This is a placement ECO, in which cells are added and none is moved or removed.
+
+Sign-off of release 1.1
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO has its own sign-off configuration, ``signoff/mtr_eco1.toml`` (name ``mtr_eco1``).
+It includes the locked ``signoff/mtr.limits.toml`` unchanged, reads the patched RTL and the ECO's layout, and has a ``[frozen]`` table whose start is release 1.0's routed DEF.
+That table keeps ports, pins, pin order, outline, placement and clock tree. Logic is not kept, because the change is functional.
+The ECO's own targets are goals on the frozen check's figures:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Figure
+     - Goal
+   * - Cells moved
+     - 0
+   * - Cells removed
+     - 0
+   * - Cells added
+     - at most the figure of run eco1-trial plus a stated margin
+   * - Nets rerouted
+     - at most the figure of run eco1-trial plus a stated margin
+
+The last two come from a trial run and not from the two gates a lane, because the router also moves neighbouring wires and can ask for untouched nets to be routed again, and new short paths can need hold buffers.
+
+``make signoff`` runs both configurations, and our own checks (scan shift through every chain, the four-state reset check, GDS stack, SLVT share and clock trees) on both layouts.
+Release 1.1 is the ECO's layout once ``mtr_eco1`` gives SIGNOFF PASS, also with ``--release``, from a clean checkout, and its hand-off views are built from that layout.
+
+Tests
+~~~~~
+
+- The patched testbench expects red from an unconfigured meter in every run where one is requested: in the first cycle after a core reset ends, with the old configuration word color-aware and color-blind and input colors 0 to 3, and at a meter whose configuration write is in flight, on either side of the order-free window that the interface note gives.
+- Every run checks ``res_color`` = 0 in every cycle with ``res_valid`` low, idle lanes after a core reset and the cycles of refreshes and AXI operations included.
+- A state read of an unconfigured meter still returns zero.
+- ``make eco1-equiv`` is the proof of the edited netlist against the patched RTL before routing. ``make check-eco1-fault`` moves the edit to ``res_color`` with ``wb_configured``, and that proof must then fail.
+- Mutants and coverage run on the patched RTL.
