@@ -42,6 +42,7 @@ def without_ports(text, ports):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--netlist", required=True, type=Path)
+    parser.add_argument("--via", type=Path)
     parser.add_argument("--stages", required=True, type=Path)
     parser.add_argument("--platform", required=True, type=Path)
     parser.add_argument("--work", required=True, type=Path)
@@ -94,33 +95,57 @@ def main():
     (inputs / "net.v").write_text(netlist)
     shutil.copytree(arguments.stages, inputs / "stages")
 
-    # JOB
+    # JOBS
+    # With --via, the netlist is proved against a synthesized netlist of the same RTL, which is
+    # proved against the RTL with its own stages as hints: an edited layout keeps the structure of
+    # an older synthesis, which those stages do not describe.
+    if arguments.via is None:
+        prove(work, "", "in/ref.v", True, arguments, libraries)
+        print("eqcheck job: PASS, exit 0")
+        return
+    if not arguments.via.is_file():
+        fail(f"no netlist {arguments.via}")
+    (inputs / "via.v").write_text(without_ports(arguments.via.read_text(), REMOVED_PORTS))
+    golden = "in/ref.v"
+    for name, candidate in [("rtl_via", "in/via.v"), ("via_netlist", "in/net.v")]:
+        prove(work, name, golden, golden == "in/ref.v", arguments, libraries, candidate)
+        print(f"eqcheck job {name}: PASS, exit 0")
+        golden = candidate
+    print("eqcheck job: PASS, exit 0, through the synthesized netlist")
+
+
+def prove(work, name, golden, from_rtl, arguments, libraries, candidate="in/net.v"):
+    """One job: the golden (the RTL's reference, or a netlist) against the candidate netlist."""
+    suffix = f"_{name}" if name else ""
     quoted = ", ".join(f"'{library}'" for library in libraries)
     job = [
         "input_paths:",
-        "  - ['in/ref.v', 'in/ref.v.boxes']",
-        "  - ['in/net.v', 'in/ref.v.boxes']",
+        f"  - ['{golden}', 'in/ref.v.boxes']",
+        f"  - ['{candidate}', 'in/ref.v.boxes']",
         "verilog_design1_top: 'mtr'",
         "verilog_design2_top: 'mtr'",
         f"liberty_files: [{quoted}]",
         "mode: replace",
         f"golden_x: {arguments.golden_x}",
-        "coarse_cells: true",
+        f"coarse_cells: {'true' if from_rtl else 'false'}",
         "clock: ['clk', 'axi_clk']",
         "control_rule: off",
         "constants: {scan_en: 0}",
-        "hints: ['in/stages']",
+    ]
+    if from_rtl:
+        job.append("hints: ['in/stages']")
+    job += [
         f"threads: {arguments.threads}",
         f"budget_wall_s: {arguments.wall}",
-        "report_json: 'report.json'",
-        "log_file: 'eqcheck.log'",
+        f"report_json: 'report{suffix}.json'",
+        f"log_file: 'eqcheck{suffix}.log'",
     ]
-    (work / "job.yaml").write_text("\n".join(job) + "\n")
+    (work / f"job{suffix}.yaml").write_text("\n".join(job) + "\n")
 
-    result = subprocess.run([arguments.equiv, "--config", "job.yaml"], cwd=work)
+    result = subprocess.run([arguments.equiv, "--config", f"job{suffix}.yaml"], cwd=work)
     if result.returncode != 0:
-        fail(f"eqcheck exit {result.returncode} (1 not equivalent, 2 no answer, 3 to 5 refused or could not run)")
-    print("eqcheck job: PASS, exit 0")
+        fail(f"eqcheck{' ' + name if name else ''} exit {result.returncode} "
+             "(1 not equivalent, 2 no answer, 3 to 5 refused or could not run)")
 
 
 if __name__ == "__main__":

@@ -26,8 +26,9 @@ EQUIV_WALL_S ?= 1800
 equiv_version = $(EQUIV) --version
 equiv_run = $(call equiv_run_on,$(EQUIV_NETLIST),$(SYNTH_DIR)/stages,$(EQUIV_DIR),$(RTL_FILES))
 
-# $(call equiv_run_on,NETLIST,SYNTHESIS STAGES,WORK FOLDER,RTL FILES)
-equiv_run_on = python3 tools/eqcheck.py --synth $(SYNTH) --equiv $(EQUIV) --netlist $(1) \
+# $(call equiv_run_on,NETLIST,SYNTHESIS STAGES,WORK FOLDER,RTL FILES[,SYNTHESIZED NETLIST]): with the
+# fifth argument the netlist is proved against that synthesis of the RTL, and the synthesis against the RTL
+equiv_run_on = python3 tools/eqcheck.py --synth $(SYNTH) --equiv $(EQUIV) --netlist $(1) $(if $(5),--via $(5)) \
 	--stages $(2) --platform $(STACK_DIR) --work $(3) --lanes $(NUM_LANES) \
 	--vt "$(SYNTH_VT)" --threads $(THREADS) --wall $(EQUIV_WALL_S) $(4)
 
