@@ -37,12 +37,13 @@ define stamp
 		if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
-.PHONY: all stack check-stack-fault synth bench unit early equiv ci sources check-sources signoff FORCE
+.PHONY: all stack check-stack-fault synth bench unit early equiv ci sources check-sources signoff signoff-mtr FORCE
 all: synth
 
 include tools/tools.mk
 -include flow/flow.mk
 include tests/tests.mk
+include eco/eco1/eco1.mk
 
 # STACK
 $(STAMP_DIR)/stack.sha: FORCE
@@ -124,14 +125,19 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 ci: tools-present unit bench check-stack-fault layout check-floorplan check-floorplan-fault check-flow-faults early \
 	gds check-eco-repair check-eco-fault check-clock-tree check-clock-tree-fault check-gds check-gds-fault check-sources \
 	views check-views check-views-fault \
-	scan-shift scan-shift-fault reset-x reset-x-fault vt-share vt-share-fault equiv
+	scan-shift scan-shift-fault reset-x reset-x-fault vt-share vt-share-fault equiv \
+	eco1-unit eco1-bench eco1-equiv eco1-layout check-eco1-fault eco1-equiv-final
 
 # FULL SIGN-OFF
 # Every check on the routed layout and its GDS; SIGNOFF_FLAGS=--record renews
 # the record of the main figures after a change that moves them.
 SIGNOFF_FLAGS ?=
 
-signoff: gds $(MACRO_LIB) $(STACK_TECH_LEF)
+# Release 1.0's layout and release 1.1's ECO layout are signed off one after
+# the other, each with the project's own checks on its netlist and GDS.
+signoff: signoff-mtr signoff-eco1 eco1-checks
+
+signoff-mtr: gds $(MACRO_LIB) $(STACK_TECH_LEF) check-gds check-clock-tree scan-shift reset-x vt-share
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mtr -j $(THREADS) $(SIGNOFF_FLAGS)
 
 # POWER FEED POINTS
