@@ -63,6 +63,10 @@ reason = "the register map is word-aligned and ignores address bits 1:0, and the
 workload = "test=workload"
 
 # ECO TARGETS
+# No cell of release 1.0 moves or goes. Run eco1-trial added 10 cells and
+# routed 30 nets again. The bounds leave room for one hold buffer behind each
+# new gate, should the ECO stage have to repair, and for the net that each
+# such buffer adds and the neighbours that the router may move for it.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -70,3 +74,11 @@ max = 0
 [[goal]]
 figure = "cells_removed"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 20   # 10 in run eco1-trial, plus 10
+
+[[goal]]
+figure = "nets_rerouted"
+max = 60   # 30 in run eco1-trial, plus 30
