@@ -105,3 +105,21 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0
      - 4,846.0 cells (the layout of signoff-3)
+   * - `eco1-trial <eco1-trial.rst>`_
+     - 451c014, on the release 1.0 build
+     - Functional ECO 1 on release 1.0's layout, full sign-off of ``mtr_eco1`` to set its goals; all passed but the record check, which had no row yet
+     - +87.6
+     - 0.0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 4,846.9 cells; 10 added, none moved or removed
+   * - `eco1 <eco1.rst>`_
+     - f8bba1e
+     - Functional ECO 1: the edit, its proof, routing of 30 nets and the slack at the edited registers beside release 1.0
+     - +87.6 (542.0 at the edited registers)
+     - 0.0
+     - +6.8 (FF; 21.3 at the edited registers)
+     - 0
+     - 0 (router's check)
+     - 4,846.9 cells

@@ -25,7 +25,7 @@ eco1_env = PLATFORM_DIR=$(LAYOUT_PLATFORM) SDC=$(LAYOUT_SDC) LAYOUT_DIR=$(ECO1_L
 eco1_layout_make = $(MAKE) --no-print-directory -o $(ECO1_LAYOUT)/9_finish.odb $(1) LAYOUT_DIR=$(ECO1_LAYOUT) $(2)
 
 .PHONY: eco1-src eco1-unit eco1-bench eco1-synth eco1-edit eco1-equiv eco1-layout eco1-equiv-final \
-	eco1-checks eco1-views eco1-image check-eco1-fault signoff-eco1
+	eco1-checks eco1-views eco1-image eco1-endpoints check-eco1-fault signoff-eco1
 
 # PATCHED COPY
 $(ECO1_STAMPS)/src.sha: FORCE
@@ -150,3 +150,15 @@ check-eco1-fault: $(ECO1_START).odb $(ECO1_SYNTH)
 # SIGN-OFF
 signoff-eco1: eco1-layout $(ECO1_SYNTH) $(MACRO_LIB) $(STACK_TECH_LEF)
 	signoff run $(ECO1_CONFIG) --out $(BUILD)/signoff/mtr_eco1 -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# SLACK AT THE EDITED REGISTERS
+# Both layouts, each in a session of its own, side by side.
+eco1-endpoints: eco1-layout
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(BUILD)/layout ENDPOINT_TABLE=$(ECO1_DIR)/up_color_release_1.0.tsv \
+		$(layout_shell) $(ECO1)/endpoint_slack.tcl > $(ECO1_LAYOUT)/logs/endpoints_release.log 2>&1
+	PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(ECO1_LAYOUT) ENDPOINT_TABLE=$(ECO1_DIR)/up_color_eco1.tsv \
+		$(layout_shell) $(ECO1)/endpoint_slack.tcl > $(ECO1_LAYOUT)/logs/endpoints_eco1.log 2>&1
+	paste $(ECO1_DIR)/up_color_release_1.0.tsv $(ECO1_DIR)/up_color_eco1.tsv | \
+		awk -F'\t' 'NR == 1 { print "corner\tcheck\tpin\trelease_1.0_ps\teco1_ps\tchange_ps"; next } \
+			$$3 != $$7 { print "FAIL rows differ: " $$3 " " $$7; exit 1 } \
+			{ printf "%s\t%s\t%s\t%s\t%s\t%+.1f\n", $$1, $$2, $$3, $$4, $$8, $$8 - $$4 }' | tee $(ECO1_DIR)/up_color_slack.tsv
