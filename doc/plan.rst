@@ -533,10 +533,10 @@ The script takes these steps:
 
 #. Find ``up_color``'s two flops and ``ac_configured`` in each lane by instance name, and stop if any of them is missing.
 #. Add the gates in front of ``up_color``, place them in free sites with every other cell locked, and connect their supplies.
-#. Prove the edited netlist equal to the patched RTL with the equivalence checker, before any routing, so that a wrong edit shows within minutes.
-#. Route the nets that the edit touched, and any others that the router asks to route again.
-#. Time the layout, and repair with buffers only where a margin is missed.
-#. Fill, and write the GDS.
+#. Prove the edited netlist equal to the patched RTL with the equivalence checker, before any routing, so that a wrong edit shows within minutes. The proof goes through the patched synthesis: the RTL against that netlist, then that netlist against the edited one, because the edited layout keeps the structure of release 1.0's synthesis.
+#. Route the nets that the edit touched, and any others that the router asks to route again, and fill the gaps that the new cells left.
+#. Time the layout at each corner in release 1.0's ECO stage, which repairs only where a margin is missed. Its hold repair adds buffers. Its setup repair could also resize cells, so the ECO's sign-off holds resized cells at 0.
+#. Write the GDS.
 
 The layout has no spare cells, so a metal-only change is not possible. This is a placement ECO, in which cells are added and none is moved or removed.
 
@@ -558,10 +558,12 @@ The ECO's own targets are goals on the frozen check's figures:
      - 0
    * - Cells removed
      - 0
+   * - Cells resized
+     - 0
    * - Cells added
-     - at most the figure of run eco1-trial plus a stated margin
+     - at most 20, the 10 of run eco1-trial plus one hold buffer for each new gate
    * - Nets rerouted
-     - at most the figure of run eco1-trial plus a stated margin
+     - at most 60, the 30 of run eco1-trial plus 30 for the nets of such buffers and the neighbours that the router may move
 
 The last two come from a trial run and not from the two gates a lane, because the router also moves neighbouring wires and can ask for untouched nets to be routed again, and new short paths can need hold buffers.
 

@@ -39,7 +39,7 @@ Every item of the frozen check (ports, pins, pin order, outline, placement, cloc
      - 0
    * - Cells resized
      - 0
-     - no goal
+     - 0, so that a repair can add buffers only
    * - Nets rerouted
      - 30
      - at most 60

@@ -67,7 +67,7 @@ From the full sign-off of run eco1-trial, which set the goals:
      - 0
    * - Cells resized
      - 0
-     - none
+     - 0
    * - Nets rerouted
      - 30
      - at most 60

@@ -75,6 +75,11 @@ max = 0
 figure = "cells_removed"
 max = 0
 
+# The ECO's timing repair may add buffers but resize nothing.
+[[goal]]
+figure = "cells_resized"
+max = 0
+
 [[goal]]
 figure = "cells_added"
 max = 20   # 10 in run eco1-trial, plus 10
