@@ -49,3 +49,15 @@ The 30 nets are exactly those on the new gates' pins that the route script took 
 
 The margins allow one hold buffer behind each new gate (10 cells), should the ECO stage have to repair a later run, and the net that each buffer adds with room for neighbours that the router may move for it (30 nets).
 Runs repeat exactly at a fixed thread count, so the margins are for a repair that this run did not need, not for scatter between runs.
+
+Recording run
+-------------
+
+With the goals in (commit f8bba1e), ``make signoff-eco1 SIGNOFF_FLAGS=--record`` on the same build took 21 min and wrote the 14 main figures of ``mtr_eco1`` into ``runs/signoff.csv``::
+
+    PASS  frozen       6 of 6 items passed
+    PASS  goals        8 of 8 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    SIGNOFF PASS mtr_eco1: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+The goal on resized cells came after this run (commit d6fe3af). The figure was 0 here, as in the trial.

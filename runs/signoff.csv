@@ -13,3 +13,17 @@ mtr,setup_slack_ns,0.087636
 mtr,synth_cells,25003
 mtr,timed_endpoints,28802
 mtr,wire_length_um,172728
+mtr_eco1,bench_latency_cycles,9
+mtr_eco1,bench_updates_per_cycle,5
+mtr_eco1,cell_area_um2,4846.89
+mtr_eco1,core_area_um2,12517.2
+mtr_eco1,die_area_um2,13100.7
+mtr_eco1,excepted_endpoints,0
+mtr_eco1,exceptions,2
+mtr_eco1,hold_slack_ns,0.006798
+mtr_eco1,period_ns,1.25
+mtr_eco1,power_mw,25.9559
+mtr_eco1,setup_slack_ns,0.087636
+mtr_eco1,synth_cells,25047
+mtr_eco1,timed_endpoints,28802
+mtr_eco1,wire_length_um,172772
