@@ -123,3 +123,21 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0 (router's check)
      - 4,846.9 cells
+   * - `release-1.1 <release-1.1.rst>`_
+     - 24b98f4, clean checkout
+     - Release 1.1: ``make signoff`` with both configurations, then ``mtr_eco1`` with ``--release``, then the ECO's views and their checks; SIGNOFF PASS with nothing open
+     - +87.6
+     - 0.0
+     - +6.8 (FF)
+     - 0
+     - 0
+     - 4,846.9 cells; 10 added, none moved, removed or resized
+   * - `eco1-drc-draws <eco1-drc-draws.rst>`_
+     - 24b98f4
+     - DRC alone on seeds 3, 4 and 5 of the release-1.1 layout, over every new cell
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in each draw
+     - as release-1.1
