@@ -41,7 +41,7 @@ Release 1.1
 Release 1.1 is made by an ECO on the routed layout of release 1.0, which adds gates in each lane and moves no cell (plan, "Release 1.1: unconfigured meters mark red").
 ``make eco1-views`` builds the same set of views from the ECO's layout into ``build/eco1/views``.
 Its ports, pins, pin order, outline and clock trees are those of release 1.0, so the pins and outline given in these notes hold for both releases.
-The timing, power and drop figures in these notes are those of release 1.0.
+The timing, power and drop figures in these notes are those of release 1.0. Release 1.1's sign-off (run release-1.1) gave the same worst setup and hold slack (+87.6 ps at SS, +6.8 ps at FF) and the same static drop, with 25.96 mW on the workload, and its views agree with flat timing as closely as release 1.0's.
 
 Clocks
 ------
