@@ -6,8 +6,12 @@ synth_version = $(SYNTH) --version
 synth_run = $(call synth_run_in,$(SYNTH_DIR),$(RTL_FILES))
 
 # $(call synth_run_in,FOLDER,RTL FILES): synthesis of other sources, such as a patched copy
-synth_run_in = $(SYNTH) tools/synth.tcl out $(1) lanes $(NUM_LANES) threads $(THREADS) \
-	platform $(STACK_DIR) sdc $(FUNC_SDC) vt "$(SYNTH_VT)" effort $(SYNTH_EFFORT) rtl "$(2)"
+synth_run_in = $(call synth_run_with,$(1),$(2),$(FUNC_SDC),$(SYNTH_EFFORT))
+
+# $(call synth_run_with,FOLDER,RTL FILES,CONSTRAINTS,EFFORT): the same script with another
+# level's constraints and effort, such as a speed grade's
+synth_run_with = $(SYNTH) tools/synth.tcl out $(1) lanes $(NUM_LANES) threads $(THREADS) \
+	platform $(STACK_DIR) sdc $(3) vt "$(SYNTH_VT)" effort $(4) rtl "$(2)"
 
 # PLACE AND ROUTE SHELL
 # It takes OpenROAD's command line and Tcl, so the flow's scripts run in either shell.
