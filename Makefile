@@ -44,6 +44,7 @@ include tools/tools.mk
 -include flow/flow.mk
 include tests/tests.mk
 include eco/eco1/eco1.mk
+include grade/1g/1g.mk
 
 # STACK
 $(STAMP_DIR)/stack.sha: FORCE

@@ -231,8 +231,15 @@ def check_floorplan(layout, masters, synthesized, settings, checks):
     area = sum(count * masters[name]["size"][0] * masters[name]["size"][1]
                for name, count in synthesized.items() if name in masters)
     utilization = area / (core_width * core_height)
-    checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE,
-                  "utilization at synthesis", f"{100 * utilization:.2f}% of a {core_width:.3f} x {core_height:.3f} um core")
+    detail = f"{100 * utilization:.2f}% of a {core_width:.3f} x {core_height:.3f} um core"
+    ceiling = settings.get("utilization_ceiling")
+    if ceiling is None:
+        # The rule that sized the outline at RTL freeze.
+        checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization at synthesis", detail)
+    else:
+        # A later level in the frozen outline states its own ceiling in its settings.
+        checks.expect(utilization <= float(ceiling), f"utilization at synthesis within the ceiling of "
+                      f"{100 * float(ceiling):.1f}%", detail)
     aspect = core_width / core_height
     checks.expect(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE and core_width > core_height,
                   "aspect, long side south", f"{aspect:.4f}")
