@@ -37,7 +37,8 @@ define stamp
 		if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
-.PHONY: all stack check-stack-fault synth bench unit early equiv ci sources check-sources signoff signoff-mtr FORCE
+.PHONY: all stack check-stack-fault synth bench unit early equiv ci sources check-sources signoff signoff-mtr \
+	check-release-def check-release-def-fault FORCE
 all: synth
 
 include tools/tools.mk
@@ -45,6 +46,7 @@ include tools/tools.mk
 include tests/tests.mk
 include eco/eco1/eco1.mk
 include grade/1g/1g.mk
+include grade/1g/crossings.mk
 
 # STACK
 $(STAMP_DIR)/stack.sha: FORCE
@@ -127,16 +129,34 @@ ci: tools-present unit bench check-stack-fault layout check-floorplan check-floo
 	gds check-eco-repair check-eco-fault check-clock-tree check-clock-tree-fault check-gds check-gds-fault check-sources \
 	views check-views check-views-fault \
 	scan-shift scan-shift-fault reset-x reset-x-fault vt-share vt-share-fault equiv \
-	eco1-unit eco1-bench eco1-equiv eco1-layout check-eco1-fault eco1-equiv-final
+	eco1-unit eco1-bench eco1-equiv eco1-layout check-eco1-fault eco1-equiv-final \
+	check-release-def check-release-def-fault 1g-bench 1g-early check-1g-floorplan-fault 1g-equiv-place
 
 # FULL SIGN-OFF
 # Every check on the routed layout and its GDS; SIGNOFF_FLAGS=--record renews
 # the record of the main figures after a change that moves them.
 SIGNOFF_FLAGS ?=
 
-# Release 1.0's layout and release 1.1's ECO layout are signed off one after
-# the other, each with the project's own checks on its netlist and GDS.
-signoff: signoff-mtr signoff-eco1 eco1-checks
+# Release 1.0's layout, release 1.1's ECO layout and release 1.2's speed grade
+# are signed off one after the other, each with the project's own checks on
+# its netlist and GDS. Release 1.0's routed DEF must come out as released.
+signoff: signoff-mtr check-release-def signoff-eco1 eco1-checks signoff-1g 1g-checks 1g-crossings
+
+# RELEASED LAYOUT
+# The DEF of run release-1.0; the fault copy has one character changed.
+RELEASE_DEF_MD5 := 5e4001777442301c7c7dbae4c9feeccf
+
+check-release-def: $(LAYOUT_FINAL).def
+	@echo "$(RELEASE_DEF_MD5)  $<" | md5sum --check --quiet && echo "PASS $< is release 1.0's DEF"
+
+check-release-def-fault: $(LAYOUT_FINAL).def
+	@mkdir -p $(BUILD)/release_def
+	sed '0,/^DESIGN mtr ;/s//DESIGN mtr  ;/' $< > $(BUILD)/release_def/changed.def
+	! cmp -s $< $(BUILD)/release_def/changed.def
+	! $(MAKE) --no-print-directory check-release-def LAYOUT_FINAL=$(BUILD)/release_def/changed \
+		> $(BUILD)/release_def/changed.log 2>&1
+	grep -q "FAILED" $(BUILD)/release_def/changed.log
+	@echo "the DEF check failed on a changed copy"
 
 signoff-mtr: gds $(MACRO_LIB) $(STACK_TECH_LEF) check-gds check-clock-tree scan-shift reset-x vt-share
 	signoff run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/mtr -j $(THREADS) $(SIGNOFF_FLAGS)

@@ -40,8 +40,8 @@ g1_make = $(MAKE) --no-print-directory -C $(G1_ROOT) -o $(G1_SYNTH) $(1) LAYOUT_
 	LAYOUT_NETLIST=$(G1_SYNTH) VIEWS_DIR=$(G1_VIEWS) GATE_DIR=$(G1_GATE_DIR) GATE_NETLIST=$(G1_FINAL).v \
 	SCAN_REPORT=$(G1_LAYOUT)/reports/5_scan_stitch.txt $(2)
 
-.PHONY: 1g-src 1g-root 1g-synth 1g-place 1g-layout 1g-equiv-place 1g-equiv 1g-early 1g-bench 1g-checks \
-	1g-views signoff-1g
+.PHONY: 1g-src 1g-root 1g-synth 1g-place 1g-layout 1g-classes-place 1g-classes 1g-equiv-place 1g-equiv 1g-early 1g-bench 1g-checks \
+	1g-views 1g-image signoff-1g check-1g-floorplan-fault
 
 # SOURCES
 # Release 1.1's sources are ECO 1's patched copy; the grade's own patches, if
@@ -101,6 +101,19 @@ $(G1_SYNTH): $(G1_STAMPS)/synth.sha
 1g-layout: 1g-place
 	$(call g1_make,gds)
 
+# PATH CLASSES
+# The worst setup path of each class of the pipeline and the bridge at SS,
+# with cell and wire delay, placed (ideal clocks) and routed.
+g1_classes = cd $(G1_ROOT) && PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(G1_LAYOUT) CLASS_STAGE=$(1) \
+	$(layout_shell) grade/1g/path_classes.tcl > $(G1_LAYOUT)/logs/classes_$(1).log 2>&1 || \
+	{ tail -20 $(G1_LAYOUT)/logs/classes_$(1).log; exit 1; }; grep "^class" $(G1_LAYOUT)/logs/classes_$(1).log
+
+1g-classes-place: 1g-place
+	$(call g1_classes,6_place_repair)
+
+1g-classes: 1g-layout 1g-classes-place
+	$(call g1_classes,10_eco)
+
 # EQUIVALENCE
 # The placed netlist (in CI) and the routed one (at sign-off) against the
 # grade's RTL.
@@ -112,9 +125,10 @@ $(G1_SYNTH): $(G1_STAMPS)/synth.sha
 
 # CHECKS
 # The grade's lock, description and bench at 1.0 ns, and its constraints and
-# taps on the placed design.
+# taps on the placed design. Its RTL is release 1.1's, whose coverage and
+# mutants eco1-bench runs; the grade's full sign-off runs them at 1.0 ns.
 1g-bench: $(G1_DESIGN)
-	signoff run $(G1_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/1g-bench -j $(THREADS)
+	signoff run $(G1_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/1g-bench -j $(THREADS)
 
 1g-early: 1g-place $(MACRO_LIB) $(STACK_TECH_LEF)
 	signoff run $(G1_CONFIG) --early $(G1_LAYOUT)/6_place_repair.def --out $(BUILD)/signoff/1g-early -j $(THREADS)
@@ -125,8 +139,27 @@ $(G1_SYNTH): $(G1_STAMPS)/synth.sha
 1g-checks: 1g-layout
 	$(call g1_make,check-floorplan check-clock-tree check-gds check-sources scan-shift reset-x vt-share)
 
+# The floorplan check must fail on the grade's placement with a ceiling
+# below its utilization at synthesis.
+G1_FAULTS := $(G1_DIR)/faults
+
+check-1g-floorplan-fault: 1g-place
+	@mkdir -p $(G1_FAULTS)
+	sed 's/^set utilization_ceiling .*/set utilization_ceiling 0.50/' $(G1_ROOT)/flow/settings.tcl \
+		> $(G1_FAULTS)/low_ceiling.tcl
+	! cmp -s $(G1_ROOT)/flow/settings.tcl $(G1_FAULTS)/low_ceiling.tcl
+	! python3 scripts/check_floorplan.py --def $(G1_LAYOUT)/6_place_repair.def --netlist $(G1_SYNTH) \
+		--settings $(G1_FAULTS)/low_ceiling.tcl --platform $(LAYOUT_PLATFORM) > $(G1_FAULTS)/low_ceiling.log
+	grep "^FAIL utilization at synthesis within the ceiling of 50.0%" $(G1_FAULTS)/low_ceiling.log
+	@echo "the floorplan check failed on a ceiling below the grade's utilization"
+
 1g-views: 1g-layout
 	$(call g1_make,views check-views check-views-fault)
+
+# PICTURE
+1g-image: 1g-layout
+	$(call g1_make,layout-image,LAYOUT_DEF=$(G1_FINAL).def)
+	cp $(G1_LAYOUT)/layout.png $(G1_DIR)/release-1.2.png
 
 # SIGN-OFF
 signoff-1g: 1g-layout $(G1_DESIGN) $(MACRO_LIB) $(STACK_TECH_LEF)
