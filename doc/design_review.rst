@@ -102,3 +102,42 @@ Rows E1 to E5 come from that review.
      - low
      - The documents are changed in place and give both releases' results. ``make signoff`` runs the project's own checks on both layouts. A state read of an unconfigured meter still returns zero.
      - ``make signoff``, which runs scan shift, the four-state reset check, GDS stack, SLVT share and clock-tree checks on both layouts, and the documents at release 1.1
+
+The section of the plan on release 1.2 was reviewed by one reviewer, who worked from the statement of work, the whole plan and the locked limits.
+The review looked for faults against the budgets and limits, at mode changes, and between the grade and the frozen releases, and found the plan's arithmetic sound.
+Rows G1 to G5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade is synthesized again into release 1.0's core of 12,517 um2, and the floorplan check holds the cells and macros at synthesis to 52.0% within half a point. Release 1.0 stands at 52.04%, so synthesis may add only about 58 um2, less than faster adders and sizing for 1 GHz add.
+     - high
+     - In part. The grade keeps release 1.0's outline, held by the frozen check and the die-area goal. Its utilization at synthesis is a measured figure held to a ceiling in its settings (54%), and 52% stays the rule that sized the outline at RTL freeze.
+     - the floorplan check with the grade's ceiling (``make 1g-checks``), and the frozen check's outline and the die-area goal (``make signoff-1g``)
+   * - G2
+     - The bench's locked pending list has the single row ``*``, which matches every item, so rows such as ``mtr:slack`` or ``mtr_1g:bench`` pass the lock. A release could then stand open, or a grade with ten cycles of latency could land with its bench failure listed.
+     - medium
+     - Not changed. The row stays ``*``, because the lock is there to hold the bench's content, and a listed miss is a record of what is open and not a pass. The plan states that releases 1.0 and 1.1 keep SIGNOFF PASS with no pending row, and that release 1.2 is made with ``--release``, which allows nothing open.
+     - ``make signoff`` on all three configurations, and ``--release`` on ``mtr_1g``
+   * - G3
+     - The first lever was to come from synthesis settings, which are in the frozen synthesis script, and the periods of 1250 ps are in the frozen constraints and design description. A change to any of them for 1 GHz changes release 1.0's netlist, so its DEF is no longer rebuilt byte for byte, and the recorded figures of ``mtr`` and ``mtr_eco1`` move.
+     - medium
+     - The grade has its own constraints (1000 and 2000 ps, with release 1.0's crossing uncertainties) and design description, and its synthesis and flow settings are options of its make targets. The frozen files stay byte for byte, and ``make signoff`` compares release 1.0's DEF checksum and both releases' records.
+     - ``make signoff`` on ``mtr`` and ``mtr_eco1``, with their record checks and the DEF checksum
+   * - G4
+     - The crossing margin was taken from run place-1 (376.2 ps), with ideal clocks, on a lockup-latch path timed over half a period. At 1 GHz such a path loses 125 ps and a full-period crossing 250 ps, and neither figure rests on a routed run.
+     - low
+     - The starting margin is release 1.0's routed crossing slack from its sign-off reports, in each direction, less 250 ps for a full-period path or 125 ps for a lockup-latch path.
+     - the routed crossing report on the grade's layout, both directions, at SS and FF (``make 1g-crossings``)
+   * - G5
+     - The kit's delay cells (HB1xp67 to HB4xp67) match the platform's barred pattern ``*xp*``, which synthesis and the flow both apply, so hold cannot be repaired with LVT delay cells.
+     - low
+     - Hold is repaired with LVT buffers, as in release 1.0, and their area counts in the grade's utilization.
+     - hold at FF in the grade's sign-off (``make signoff-1g``), and its utilization figure

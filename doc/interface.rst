@@ -8,6 +8,10 @@ This note gives what is seen at the ports and registers, and the outcome whereve
 The arithmetic of a meter is in the plan (section "Meter arithmetic"), and is repeated here only where a port shows it.
 The note describes release 1.1. Release 1.0 differs only in the color returned for a request to an unconfigured meter, which is given beside release 1.1's wherever it appears.
 
+Release 1.2 has exactly release 1.1's ports, cycles and behaviour, with ``clk`` at 1 GHz and ``axi_clk`` at 500 MHz.
+Its latency is nine cycles, each lane takes one request per cycle, and a request to an unconfigured meter is marked red.
+Everything in this note holds for it, with these clock rates in place of those in "Clocks and resets".
+
 Clocks and resets
 -----------------
 

@@ -578,3 +578,113 @@ Tests
 - A state read of an unconfigured meter still returns zero.
 - ``make eco1-equiv`` is the proof of the edited netlist against the patched RTL before routing. ``make check-eco1-fault`` moves the edit to ``res_color`` with ``wb_configured``, and that proof must then fail.
 - Mutants and coverage run on the patched RTL.
+
+Release 1.2: speed grade at 1 GHz
+---------------------------------
+
+A faster product clocks its core at 1 GHz.
+Release 1.2 is Barrhead-MTR closed for that clock, with release 1.1's function, latency, ports, pins and outline, so that it drops into the same place in the chip floorplan.
+Its configuration and level are named ``mtr_1g``.
+Releases 1.0 and 1.1 stay as they are, and are rebuilt from the same commit with the same databases.
+
+Release 1.2 returns red for an unconfigured meter, as release 1.1 does, and still loads a result into OUT at edge 9 with one request per lane per cycle.
+The bench that checks it (the testbench, the reference model and ECO 1's bench patch) is locked, and it fixes the latency at nine cycles.
+A change that adds a stage therefore fails the bench and cannot be released.
+
+Clocks and budgets
+~~~~~~~~~~~~~~~~~~
+
+``clk`` has a period of 1.00 ns at SS (0.63 V, 100 C), and hold is checked at FF.
+``axi_clk`` stays at half the rate of ``clk`` and synchronous to it, with a period of 2.00 ns.
+Scan shift stays at 10 ns on both clocks, because the tester does not change.
+
+The clock uncertainties are release 1.0's, because they stand for time outside the block's clock edge and wires:
+
+- 38 ps of setup uncertainty on ``clk``, 75 ps on ``axi_clk`` and 8 ps of hold on both.
+- Between the clocks, 95 ps of setup into ``axi_clk``, 58 ps into ``clk`` and 28 ps of hold in both directions, which include the 20 ps of port skew as in release 1.0.
+
+The outside shares of the port budgets do not change either, and the block keeps what the shorter period leaves.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 16 25 25
+
+   * - Ports
+     - Outside (ps)
+     - Inside, release 1.2 (ps)
+     - Inside, release 1.0 (ps)
+   * - ``req_*`` (and ``rst_n``, ``scan_en``, ``scan_in``)
+     - 500
+     - 1000 - 500 = 500
+     - 750
+   * - ``res_*`` (and ``scan_out``)
+     - 560
+     - 1000 - 560 = 440
+     - 690
+   * - ``timebase``
+     - 625
+     - 1000 - 625 = 375
+     - 625
+   * - ``s_axi_*`` and ``axi_rst_n``
+     - 1375
+     - 2000 - 1375 = 625
+     - 1125
+
+A register-to-register path at SS has the period less the setup uncertainty, 1000 - 38 = 962 ps.
+With the 5% late derate on cells and wires, the delay of the path must fit in 962 / 1.05 = 916 ps, which we round down to 915 ps for clock-to-Q, logic and setup.
+By the same count release 1.0 had 1150 ps.
+In run place-1 the worst paths took 974 to 1,023 ps of cell delay (the refill multiply from M1 to M2, the token count into AC, and the AC loop), more than the whole budget.
+
+Closing timing
+~~~~~~~~~~~~~~
+
+We use the levers in order of cost:
+
+#. Adder and comparator structure. The AC loop was planned at about 600 ps and took about 1,010 ps, which points to ripple-carry adders. Parallel-prefix adders and comparators in M1, M2 and AC come from the grade's synthesis options (high effort, which builds wider carry networks where the clock needs them), or else from the grade's RTL patch.
+#. SLVT on setup-critical cells. ASAP7's SLVT cells are about 15% faster than LVT at SS (INVx2, 28 against 33 ps at a mid load) and have the same footprint, so a swap moves no cell. The swap is a scripted step after placement and again after the clock tree. It takes setup-critical cells only, and leaves clock-tree cells and hold-critical paths on LVT. The SLVT share check counts the result on the layout, at most 32% of cells.
+#. Sizing, buffering and timing-driven placement in each lane's column, with release 1.0's floorplan, macro places, pins and power grid.
+#. Moving logic between M1, M2, AC and UP in the RTL, keeping every stage and the nine-cycle latency.
+
+An RTL change for timing is one more patch in ``grade/1g/`` (``rtl_*.patch``), applied after ECO 1's patch, and it names the path that a timing report showed.
+A change that keeps every register is proven equivalent to release 1.1's RTL by the equivalence checker.
+A change that moves logic across a register is held by the locked bench, and by mutants and coverage on the changed RTL.
+
+Utilization
+~~~~~~~~~~~
+
+The outline stays release 1.0's, a die of 139.428 x 93.960 um with the same core.
+52% at synthesis stays the rule that sized that outline at RTL freeze.
+Faster adders and sizing for 1 GHz add cells inside the same core, and the grade's utilization at synthesis is therefore a measured figure.
+It is held to the ceiling given in ``grade/1g/settings.tcl`` (``utilization_ceiling`` 0.54, that is 54%), which the floorplan check applies to the grade in place of the 52% rule.
+The ceiling is two points above the rule, which keeps the routed density near release 1.0's 62%.
+
+How it is made
+~~~~~~~~~~~~~~
+
+- The grade's settings, design description, make rules and any RTL patches are in ``grade/1g/``, and its results go to ``build/1g/``. Its targets are ``1g-*`` (``1g-synth``, ``1g-layout``, ``1g-checks``, ``1g-crossings``, ``1g-views`` and others) and ``signoff-1g``.
+- Its sources are ECO 1's patched copy of the RTL, with the grade's patches applied after ECO 1's.
+- Its functional constraints are ``constraints/mtr_1g_func.sdc``.
+- Release 1.0's flow scripts run unchanged in a shadow root (``build/1g/root``). There the flow settings are release 1.0's followed by the grade's, and the functional constraints are the grade's.
+- The frozen files do not change: the RTL, the synthesis script, the constraints, the design description, the flow scripts and their defaults, and ECO 1's scripts and patches. Release 1.0's DEF is therefore rebuilt byte for byte, and ``make signoff`` compares its checksum and both releases' recorded figures at every run.
+
+Risks
+~~~~~
+
+- Hold at FF. Release 1.0 left 6.8 ps, and SLVT cells and a shorter clock tree make short paths faster. The kit's delay cells (HB1xp67 to HB4xp67) match the platform's barred pattern ``*xp*``, so hold is repaired with LVT buffers as in release 1.0. Their area counts in the grade's routed utilization.
+- Static drop. The workload's power of about 26 mW at 800 MHz becomes about 33 mW at 1 GHz, with the register files at 1.875 mW each (1.5 mW scaled to the clock), and SLVT cells leak more. Scaling release 1.0's 14.2 mV by 33 / 26 gives about 18 mV on VDD against 21 mV. Above about 37 mW the grid would have to change, within its share of 25% of the tracks.
+- The crossing at the access bridge. A ``clk`` edge to the next ``axi_clk`` edge is now 1 ns. A full-period crossing path loses 250 ps against release 1.0, and a lockup-latch path in the scan chains, timed over half a period, loses 125 ps. The starting margins for setup are release 1.0's routed crossing slacks in each direction, less 250 ps for a full-period path and 125 ps for a lockup-latch path. A lockup latch opens at the falling ``clk`` edge, so its hold slack also loses 125 ps. The starting margins for other hold checks are release 1.0's hold slacks, because their hold does not depend on the period. The trees stay balanced at the bridge.
+- Scan-enable slew. Release 1.0's worst functional slew was 312.4 ps against 320 ps, at a clock gate's test enable behind the ``scan_en`` tree, and the clock gates' enables have less time at the faster clock.
+
+Sign-off of release 1.2
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The grade's sign-off configuration, ``signoff/mtr_1g.toml`` (name ``mtr_1g``), includes the locked ``signoff/mtr_1g.limits.toml``, which gives the periods above and 1.875 mW for each register file.
+It uses release 1.0's feed points, since the grade keeps release 1.0's power grid.
+Its ``[frozen]`` table starts from release 1.0's routed layout and keeps ports, pins, pin order and outline, which shows that the grade drops into the same floorplan. The rest of the layout is new.
+A goal holds the die area to 13,090 to 13,101 um2.
+The shift mode uses release 1.0's shift constraints.
+
+``make signoff`` signs off all three configurations.
+Releases 1.0 and 1.1 keep SIGNOFF PASS with no pending row.
+Release 1.2 is the grade's layout once ``mtr_1g`` gives SIGNOFF PASS with ``--release`` from a clean checkout, which allows nothing open.
+Our checks (scan shift, four-state reset, GDS stack, SLVT share, clock trees and crossings) run on its layout, and its hand-off views are built from that layout.
