@@ -13,6 +13,20 @@ mtr,setup_slack_ns,0.087636
 mtr,synth_cells,25003
 mtr,timed_endpoints,28802
 mtr,wire_length_um,172728
+mtr_1g,bench_latency_cycles,9
+mtr_1g,bench_updates_per_cycle,5
+mtr_1g,cell_area_um2,4955.35
+mtr_1g,core_area_um2,12517.2
+mtr_1g,die_area_um2,13100.7
+mtr_1g,excepted_endpoints,0
+mtr_1g,exceptions,2
+mtr_1g,hold_slack_ns,0.009094
+mtr_1g,period_ns,1
+mtr_1g,power_mw,32.6692
+mtr_1g,setup_slack_ns,0.049173
+mtr_1g,synth_cells,25276
+mtr_1g,timed_endpoints,28800
+mtr_1g,wire_length_um,178912
 mtr_eco1,bench_latency_cycles,9
 mtr_eco1,bench_updates_per_cycle,5
 mtr_eco1,cell_area_um2,4846.89
