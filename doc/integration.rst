@@ -5,6 +5,7 @@ Each copy of Barrhead-MTR meters five 400G ports, and the chip places 26 copies 
 A copy is a hard block on the stack cut to M7, 139.428 x 93.960 um, with all signal pins on its south edge, facing the match stages of its five ports.
 The ports and registers are specified in the interface note.
 Figures below come from the released layout (release 1.0, run release-1.0) and from the views built from it in that run; the layout is the same as that of run signoff-3.
+Release 1.2 runs the same block at 1 GHz in the same outline and pins, and the section "Release 1.2: speed grade at 1 GHz" gives where it differs.
 
 Views
 -----
@@ -228,3 +229,46 @@ The first synthesis (run synth-1) set ``NUM_LANES`` to 5 by the size rule of the
 Because 128 ports do not divide by five, the last of the 26 copies meters three ports, with two of its lanes unused.
 The unused lanes' ``req_valid``, ``req_meter``, ``req_length`` and ``req_color`` inputs must be tied low, and their ``res_valid`` and ``res_color`` outputs left open.
 Software should not configure their meters. Their sweep then issues no refresh, and their stage registers stay gated.
+
+Release 1.2: speed grade at 1 GHz
+---------------------------------
+
+Release 1.2 is release 1.1's function laid out again for a faster ``clk`` (plan, "Release 1.2: speed grade at 1 GHz").
+Its ports, pins, pin order, outline and power grid are those of release 1.0, so it takes the same place in the chip floorplan, and the pins, stack, resets, time base and idle-cycle rule in these notes hold for it.
+``make 1g-views`` builds its views, the same set as in "Views", into ``build/1g/views``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 85
+
+   * - Port
+     - Requirement
+   * - ``clk``
+     - 1 GHz (1.0 ns) in functional mode, 100 MHz (10 ns) in scan shift.
+   * - ``axi_clk``
+     - 500 MHz (2.0 ns) in functional mode, divided from ``clk`` with each rising edge aligned to a rising edge of ``clk``. 100 MHz (10 ns) in scan shift.
+
+The skew between the two clock ports must stay within 20 ps, as for release 1.0.
+The port budgets are those of the table in "Port budgets", in both modes, because they are shares taken outside the block.
+Inside the block that leaves 500 ps to the request inputs, 440 ps to the outputs, 375 ps to ``timebase`` and 625 ps to the AXI ports.
+Scan shift works as given in "Scan", with the chain order of the grade's routed netlist.
+
+Sign-off counts each register file at 1.875 mW, its stated 1.5 mW at 800 MHz scaled to 1 GHz.
+The block's power budget stays 40 mW and its drop limit 21 mV on each rail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power of the bench's workload run at TT (five updates per cycle)
+     - 32.67 mW, of which 18.77 mW in the ten register files (run release-1.2)
+   * - Static drop on VDD, worst
+     - 18.0 mV at a clock leaf buffer near the north-east corner (127.1, 91.0 um), 3.0 mV inside the limit (run release-1.2)
+   * - Static drop on VSS, worst
+     - 12.4 mV at lane 0's state memory (5.3, 75.8 um), 8.6 mV inside the limit (run release-1.2)
+
+The drop rests on the assumed bump map and on 1.875 mW for each register file, so it is an estimate until chip integration confirms both.
+
+Hold inside the block has 8.4 ps of slack at FF with the views' constraints (9.1 ps in sign-off, run release-1.2), and that is all the margin the block leaves for the top. The grade repairs hold to 10 ps where release 1.0 repaired it to 5 ps, so that this margin is not smaller than release 1.0's.
+As for release 1.0, the top should time at least one copy flat, with the routed netlist and its parasitics, before it trusts the models for hold.

@@ -645,6 +645,8 @@ We use the levers in order of cost:
 #. Sizing, buffering and timing-driven placement in each lane's column, with release 1.0's floorplan, macro places, pins and power grid.
 #. Moving logic between M1, M2, AC and UP in the RTL, keeping every stage and the nine-cycle latency.
 
+The first lever was enough. Synthesized against the grade's constraints at high effort, the three classes took 777 to 791 ps of cell delay at placement, and placed timing was met by 63.6 ps (run 1g-1). The grade therefore has no SLVT cells and no RTL patch of its own.
+
 An RTL change for timing is one more patch in ``grade/1g/`` (``rtl_*.patch``), applied after ECO 1's patch, and it names the path that a timing report showed.
 A change that keeps every register is proven equivalent to release 1.1's RTL by the equivalence checker.
 A change that moves logic across a register is held by the locked bench, and by mutants and coverage on the changed RTL.

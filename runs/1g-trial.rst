@@ -1,5 +1,5 @@
 1g-trial and 1g-1: the 1 GHz grade at release settings, then at high synthesis effort
-====================================================================================
+=====================================================================================
 
 Run 1g-trial is release 1.1's RTL (rtl/ with ECO 1's patch) synthesized with the grade's own constraints, ``clk`` at 1000 ps and ``axi_clk`` at 2000 ps, and otherwise exactly as release 1.0 was built: the frozen synthesis script at medium effort, then release 1.0's flow on its floorplan (outline, pins, macro places and power grid), with scan flops, clock gates, 5% derates and the uncertainties in.
 It ran in its own build folder with ``make 1g-classes G1_DIR=build/1g-trial G1_SYNTH_EFFORT=medium`` at commit 74d974f.

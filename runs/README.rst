@@ -141,3 +141,57 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0 in each draw
      - as release-1.1
+   * - `1g-trial <1g-trial.rst>`_
+     - 74d974f, build/1g-trial
+     - The 1 GHz grade at release 1.0's synthesis effort: synthesis with the grade's constraints, layout to GDS and the path classes
+     - +49.3 placed, +30.0 routed
+     - 0.0
+     - +5.1 (FF)
+     - 0
+     - 0 (router's check)
+     - 3,781.7 cells at synthesis, 52.65% of the core with the macros
+   * - `1g-1 <1g-trial.rst>`_
+     - 74d974f
+     - The grade at high synthesis effort, layout to GDS and the path classes
+     - +63.6 placed, +35.5 routed
+     - 0.0
+     - +5.4 (FF)
+     - 0
+     - 0 (router's check)
+     - 3,755.1 cells at synthesis, 52.44% of the core with the macros
+   * - `1g-signoff-1 <1g-signoff-1.rst>`_
+     - 74d974f
+     - Sign-off of run 1g-1 and the project's own checks; all passed but the record check, which had no row yet
+     - +46.7
+     - 0.0
+     - +5.0 (FF)
+     - 0
+     - 0
+     - 4,809.2 cells
+   * - 1g-signoff-2
+     - 4ef5085
+     - The grade with hold repaired to 10 ps: ``make signoff-1g SIGNOFF_FLAGS=--record``, SIGNOFF PASS, figures written to ``signoff.csv`` (commit 752d7ae)
+     - +49.2
+     - 0.0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 4,955.3 cells
+   * - `release-1.2 <release-1.2.rst>`_
+     - 752d7ae, clean checkout
+     - Release 1.2: ``make signoff`` with all three configurations, then ``mtr_1g`` with ``--release``, then the grade's views and their checks; SIGNOFF PASS with nothing open
+     - +49.2
+     - 0.0
+     - +9.1 (FF)
+     - 0
+     - 0
+     - 4,955.3 cells
+   * - `1g-drc-draws <1g-drc-draws.rst>`_
+     - 752d7ae
+     - DRC alone on seeds 3, 4 and 5 of the grade's layout
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in each draw
+     - as release-1.2
