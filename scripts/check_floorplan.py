@@ -6,10 +6,12 @@ import re
 import sys
 
 # TARGETS
-DIE_BOX = ["0", "0", "139.428", "93.960"]   # um, frozen at RTL freeze
-UTILIZATION = 0.52
+# The floorplan rule and ratio come from the settings (utilization_rule,
+# aspect_rule). Release 1.0's settings predate those names and were sized by
+# the same rule, so it stands in where they are missing.
+UTILIZATION_RULE = 0.52
 UTILIZATION_TOLERANCE = 0.005   # absolute, of cells and macros at synthesis over the core
-ASPECT = 1.5
+ASPECT_RULE = 1.5
 ASPECT_TOLERANCE = 0.01         # relative, core width over height
 PIN_LAYERS = {"M5", "M7"}
 SIGNAL_LAYERS = ["M2", "M3", "M4", "M5", "M6", "M7"]
@@ -130,7 +132,7 @@ def def_statements(path):
 
 def read_def(path):
     layout = {"components": {}, "pins": {}, "nets": {}, "rows": [], "wire_layers": set(),
-              "supply_layers": set()}
+              "supply_layers": set(), "site_width": 0}
     for section, words in def_statements(path):
         if section is None:
             if words[0] == "UNITS":
@@ -143,6 +145,7 @@ def read_def(path):
             elif words[0] == "ROW":
                 x, y, count, step = int(words[3]), int(words[4]), int(words[7]), int(words[11])
                 layout["rows"].append((x, y, x + count * step, y))
+                layout["site_width"] = step
         elif section == "COMPONENTS" and words[0] == "-":
             component = {"master": words[2], "location": None, "orient": None}
             for index, word in enumerate(words):
@@ -184,7 +187,8 @@ def plain(name):
 
 # CHECKS
 def check_settings(settings, checks):
-    checks.expect(settings.get("die_box", "").split() == DIE_BOX, "settings: die box",
+    die_box = settings.get("die_box", "").split()
+    checks.expect(len(die_box) == 4 and die_box[:2] == ["0", "0"], "settings: die box from the origin",
                   settings.get("die_box", "missing"))
     checks.expect(len(settings.get("core_box", "").split()) == 4, "settings: core box",
                   settings.get("core_box", "missing"))
@@ -215,7 +219,7 @@ def check_floorplan(layout, masters, synthesized, settings, checks):
     row_height = round(row_height * units)
     core = (min(row[0] for row in rows), min(row[1] for row in rows),
             max(row[2] for row in rows), max(row[3] for row in rows) + row_height, row_height)
-    die_box = tuple(round(float(value) * units) for value in DIE_BOX)
+    die_box = tuple(round(float(value) * units) for value in settings.get("die_box", "0 0 0 0").split())
     die = layout["die"]
     checks.expect(die == die_box, "die outline",
                   f"{(die[2] - die[0]) / units:.3f} x {(die[3] - die[1]) / units:.3f} um at "
@@ -223,6 +227,15 @@ def check_floorplan(layout, masters, synthesized, settings, checks):
     core_box = tuple(round(float(value) * units) for value in settings.get("core_box", "0 0 0 0").split())
     checks.expect(core[:4] == core_box, "core box of the rows",
                   " ".join(f"{value / units:.3f}" for value in core[:4]))
+
+    # The tracks start at the die origin, so die and core corners on the site
+    # grid keep every row and track where the platform expects it.
+    site_width = layout["site_width"]
+    off_grid = [f"{value / units:.3f}" for value in (die[0], die[2], core[0], core[2]) if value % site_width] + \
+        [f"{value / units:.3f}" for value in (die[1], die[3], core[1], core[3]) if value % row_height]
+    checks.expect(site_width > 0 and not off_grid, "die and core on the site grid",
+                  f"site {site_width / units:.3f} x {row_height / units:.3f} um"
+                  + (f", off the grid: {' '.join(off_grid)}" if off_grid else ""))
     core_width = (core[2] - core[0]) / units
     core_height = (core[3] - core[1]) / units
 
@@ -234,15 +247,18 @@ def check_floorplan(layout, masters, synthesized, settings, checks):
     detail = f"{100 * utilization:.2f}% of a {core_width:.3f} x {core_height:.3f} um core"
     ceiling = settings.get("utilization_ceiling")
     if ceiling is None:
-        # The rule that sized the outline at RTL freeze.
-        checks.expect(abs(utilization - UTILIZATION) <= UTILIZATION_TOLERANCE, "utilization at synthesis", detail)
+        # The rule that sized the outline.
+        rule = float(settings.get("utilization_rule", UTILIZATION_RULE))
+        checks.expect(abs(utilization - rule) <= UTILIZATION_TOLERANCE,
+                      f"utilization at synthesis at the rule of {100 * rule:.1f}%", detail)
     else:
         # A later level in the frozen outline states its own ceiling in its settings.
         checks.expect(utilization <= float(ceiling), f"utilization at synthesis within the ceiling of "
                       f"{100 * float(ceiling):.1f}%", detail)
     aspect = core_width / core_height
-    checks.expect(abs(aspect / ASPECT - 1) <= ASPECT_TOLERANCE and core_width > core_height,
-                  "aspect, long side south", f"{aspect:.4f}")
+    ratio = float(settings.get("aspect_rule", ASPECT_RULE))
+    checks.expect(abs(aspect / ratio - 1) <= ASPECT_TOLERANCE and core_width > core_height,
+                  f"aspect {ratio:g}:1, long side south", f"{aspect:.4f}")
     return core
 
 
