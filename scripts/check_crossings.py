@@ -79,7 +79,8 @@ def text(value, signed=False):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", nargs="+", required=True, help="crossing tables of release 1.0's routed layout")
-    parser.add_argument("--grade", nargs="+", required=True, help="crossing tables of the grade's routed layout")
+    parser.add_argument("--grade", nargs="+", required=True, help="crossing tables of the compared routed layout")
+    parser.add_argument("--name", default="grade", help="what the compared layout is called in the report")
     parser.add_argument("--full-reduction", type=float, required=True,
                         help="ps of period that a full-period path loses, taken off its release setup slack")
     parser.add_argument("--latch-reduction", type=float, required=True,
@@ -97,8 +98,8 @@ def main():
                   ("latch", "hold"): arguments.latch_reduction}
 
     # TABLE
-    print(f"{'direction':13} {'kind':6} {'check':6} {'corner':6} {'release':>8} {'start':>8} {'grade':>8} "
-          f"{'grade-start':>11}  (ps)")
+    print(f"{'direction':13} {'kind':6} {'check':6} {'corner':6} {'release':>8} {'start':>8} "
+          f"{arguments.name:>8} {arguments.name + '-start':>11}  (ps)")
 
     def order(key):
         return DIRECTIONS.index(key[0]), KINDS.index(key[1]), CHECKS.index(key[2]), corners.index(key[3])
@@ -117,11 +118,11 @@ def main():
               f"{text(change, signed=True):>11}")
         rows += 1
         if key not in grade:
-            failures.append(f"{name}: a row of release 1.0 with none in the grade's tables")
+            failures.append(f"{name}: a row of release 1.0 with none in the {arguments.name}'s tables")
         elif new is None and old is not None:
-            failures.append(f"{name}: no path in the grade, release 1.0 has one at {old:.1f} ps")
+            failures.append(f"{name}: no path in the {arguments.name}, release 1.0 has one at {old:.1f} ps")
         elif new is not None and new < 0:
-            failures.append(f"{name}: grade slack {new:.1f} ps")
+            failures.append(f"{name}: {arguments.name} slack {new:.1f} ps")
 
     for failure in failures:
         print(f"FAIL {failure}")
@@ -129,7 +130,7 @@ def main():
         sys.exit(1)
     worst = {check: min((slack for key, slack in grade.items() if key[2] == check and slack is not None),
                         default=None) for check in CHECKS}
-    print(f"PASS crossings: {rows} rows at {', '.join(corners)}, no negative slack in the grade "
+    print(f"PASS crossings: {rows} rows at {', '.join(corners)}, no negative slack in the {arguments.name} "
           f"(worst setup {text(worst['setup'])} ps, hold {text(worst['hold'])} ps)")
 
 
