@@ -492,7 +492,7 @@ Changes after freeze
 
 Once the design is signed off, its RTL, scripts and routed layout are frozen, and a later change does not edit them, so that make still rebuilds the signed-off database.
 
-Release 1.0 (commit 2349b28, tagged ``release-1.0``, run release-1.0) is the frozen base for such changes.
+Release 1.0 (commit 2349b28, run release-1.0) is the frozen base for such changes.
 
 - A functional change, or a change to a test, is a patch in ``eco/`` that make applies to a copy of the frozen files in the build folder.
 - The layout is not made again. A script works on the routed database. For a functional change, the script adds the smallest logic that gives the patched function at the changed registers, because no tool computes the patch, and the patched RTL is synthesized as the reference of the equivalence check. A metal-only change keeps every cell where it stands and changes wires and vias only.
