@@ -37,7 +37,8 @@ define stamp
 		if cmp -s $@.$$$$.new $@; then rm $@.$$$$.new; else mv $@.$$$$.new $@; fi
 endef
 
-.PHONY: all stack check-stack-fault synth bench unit early equiv ci sources check-sources signoff signoff-mtr \
+.PHONY: all stack check-stack-fault synth bench unit early equiv equiv-place ci sources check-sources signoff signoff-mtr \
+	routed-checks \
 	check-release-def check-release-def-fault FORCE
 all: synth
 
@@ -47,6 +48,8 @@ include tests/tests.mk
 include eco/eco1/eco1.mk
 include grade/1g/1g.mk
 include grade/1g/crossings.mk
+# The grade's shadow root, which predates the derivative, holds no derivative folder.
+-include derivative/l4/l4.mk
 
 # STACK
 $(STAMP_DIR)/stack.sha: FORCE
@@ -125,22 +128,33 @@ early: $(EARLY_INPUT) $(MACRO_LIB) $(STACK_TECH_LEF)
 equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 	$(equiv_run)
 
+# CI builds every level through placement, with its bench, early sign-off and
+# equivalence there. Whole layouts of the releases already signed off, and the
+# checks that need them, are rebuilt by make signoff.
 ci: tools-present unit bench check-stack-fault layout check-floorplan check-floorplan-fault check-flow-faults early \
-	gds check-eco-repair check-eco-fault check-clock-tree check-clock-tree-fault check-gds check-gds-fault check-sources \
-	views check-views check-views-fault \
-	scan-shift scan-shift-fault reset-x reset-x-fault vt-share vt-share-fault equiv \
-	eco1-unit eco1-bench eco1-equiv eco1-layout check-eco1-fault eco1-equiv-final \
-	check-release-def check-release-def-fault 1g-bench 1g-early check-1g-floorplan-fault 1g-equiv-place
+	equiv-place eco1-unit eco1-bench 1g-bench 1g-early check-1g-floorplan-fault 1g-equiv-place \
+	l4-bench l4-early check-l4-floorplan-fault l4-equiv-place check-l4-spares-place check-l4-spares-fault
+
+# The placed netlist against the RTL.
+equiv-place: $(LAYOUT_DIR)/6_place_repair.v $(SYNTH_NETLIST)
+	$(call equiv_run_on,$(LAYOUT_DIR)/6_place_repair.v,$(SYNTH_DIR)/stages,$(EQUIV_DIR)/place,$(RTL_FILES))
 
 # FULL SIGN-OFF
 # Every check on the routed layout and its GDS; SIGNOFF_FLAGS=--record renews
 # the record of the main figures after a change that moves them.
 SIGNOFF_FLAGS ?=
 
-# Release 1.0's layout, release 1.1's ECO layout and release 1.2's speed grade
-# are signed off one after the other, each with the project's own checks on
-# its netlist and GDS. Release 1.0's routed DEF must come out as released.
-signoff: signoff-mtr check-release-def signoff-eco1 eco1-checks signoff-1g 1g-checks 1g-crossings
+# Release 1.0's layout, release 1.1's ECO layout, release 1.2's speed grade
+# and the four-lane derivative are signed off one after the other, each with
+# the project's own checks on its netlist and GDS. Release 1.0's routed DEF must
+# come out as released, and the checks on routed layouts are each shown failing
+# on a faulty copy.
+signoff: signoff-mtr check-release-def signoff-eco1 eco1-checks signoff-1g 1g-checks 1g-crossings \
+	signoff-l4 l4-checks l4-crossings check-l4-spares routed-checks
+
+routed-checks: check-eco-repair check-eco-fault check-clock-tree-fault check-gds-fault check-sources \
+	views check-views check-views-fault scan-shift-fault reset-x-fault vt-share-fault equiv \
+	eco1-equiv-final check-eco1-fault check-release-def-fault check-1g-crossings-fault check-l4-crossings-fault
 
 # RELEASED LAYOUT
 # The DEF of run release-1.0; the fault copy has one character changed.

@@ -1,0 +1,286 @@
+# RELEASE 1.3: THE FOUR-LANE DERIVATIVE (mtr_l4)
+# Release 1.1's function with four lanes and eight register files, at release
+# 1.0's clocks, in an outline of its own. The sources are ECO 1's patched copy
+# with the derivative's lane-count patches after it.
+#
+# Release 1.0's flow runs unchanged from a shadow root in build/l4/root, with
+# flow/settings.tcl made of release 1.0's settings followed by the
+# derivative's. The derivative's own stages run between the frozen ones, on
+# three layout folders: base (floorplan, grid, scan swap), place (placement
+# and scan stitch) and layout (repair to GDS). Each own stage reads the last
+# database of one folder and writes the first of the next.
+L4 := derivative/l4
+L4_LANES := 4
+L4_DIR := $(BUILD)/l4
+L4_STAMPS := $(L4_DIR)/stamps
+L4_SRC := $(L4_DIR)/src
+L4_PATCHES := $(ECO1)/rtl.patch $(ECO1)/bench.patch $(L4)/rtl.patch $(L4)/bench.patch $(L4)/checks.patch
+L4_COPIED := rtl model tb tests macros
+L4_DESIGN := $(L4_DIR)/design.json
+L4_RTL := $(addprefix $(L4_SRC)/,$(RTL_FILES))
+L4_SETTINGS := $(L4)/settings.tcl
+L4_CONFIG := signoff/mtr_l4.toml
+L4_SOURCES := signoff/mtr_l4.sources.toml
+
+L4_SYNTH_DIR := $(L4_DIR)/synth
+L4_SYNTH := $(L4_SYNTH_DIR)/mtr.v
+
+L4_ROOT := $(L4_DIR)/root
+L4_ROOT_LINKS := Makefile tools scripts eco grade derivative macros model rtl tb design.json signoff
+L4_BASE := $(L4_DIR)/base
+L4_PLACE := $(L4_DIR)/place
+L4_LAYOUT := $(L4_DIR)/layout
+L4_FINAL := $(L4_LAYOUT)/10_eco
+L4_VIEWS := $(L4_DIR)/views
+L4_GATE_DIR := $(L4_DIR)/gate_sim
+
+# $(call l4_make,TARGETS,FOLDER,SETTINGS): release 1.0's make targets in the shadow root, on the
+# derivative's netlist and one of its layout folders
+l4_make = $(MAKE) --no-print-directory -C $(L4_ROOT) -o $(L4_SYNTH) $(1) NUM_LANES=$(L4_LANES) LAYOUT_DIR=$(2) \
+	LAYOUT_NETLIST=$(L4_SYNTH) VIEWS_DIR=$(L4_VIEWS) GATE_DIR=$(L4_GATE_DIR) GATE_NETLIST=$(L4_FINAL).v \
+	SCAN_REPORT=$(L4_PLACE)/reports/5_scan_stitch.txt SOURCES=$(L4_SOURCES) $(3)
+
+.PHONY: l4-src l4-root l4-synth l4-bench l4-full-bench
+
+# SOURCES
+# The reset check's own bench takes the lane count too, so the derivative's
+# project checks run from the patched copy of tests/.
+$(L4_STAMPS)/src.sha: FORCE
+	$(call stamp,sha256sum $(L4_PATCHES) $(L4)/design.json scripts/relocate_design.py; \
+		find $(L4_COPIED) -type f -print0 | sort -z | xargs -0 sha256sum)
+
+$(L4_DESIGN): $(L4_STAMPS)/src.sha
+	rm -rf $(L4_SRC)
+	mkdir -p $(L4_SRC)
+	cp -r $(L4_COPIED) $(L4_SRC)/
+	for patch in $(L4_PATCHES); do \
+		patch -p1 --forward --no-backup-if-mismatch -d $(L4_SRC) < $$patch || exit 1; \
+	done
+	! find $(L4_SRC) -name '*.rej' | grep .
+	python3 scripts/relocate_design.py $(L4)/design.json --root $(L4_SRC) --out $@
+
+l4-src: $(L4_DESIGN)
+
+# SHADOW ROOT
+# Rewritten only where its content changes, so that the flow's stages follow
+# content and not dates.
+l4-root: $(L4_DESIGN)
+	@mkdir -p $(L4_ROOT)/flow
+	@for item in $(L4_ROOT_LINKS) constraints; do ln -sfn $(CURDIR)/$$item $(L4_ROOT)/$$item; done
+	@ln -sfn $(CURDIR)/$(L4_SRC)/tests $(L4_ROOT)/tests
+	@ln -sfn $(CURDIR)/$(BUILD) $(L4_ROOT)/build
+	@for file in flow/*; do \
+		test "$$file" = flow/settings.tcl || ln -sfn $(CURDIR)/$$file $(L4_ROOT)/$$file; \
+	done
+	@cat flow/settings.tcl $(L4_SETTINGS) > $(L4_ROOT)/flow/settings.tcl.new
+	@if cmp -s $(L4_ROOT)/flow/settings.tcl.new $(L4_ROOT)/flow/settings.tcl; then \
+		rm $(L4_ROOT)/flow/settings.tcl.new; else mv $(L4_ROOT)/flow/settings.tcl.new $(L4_ROOT)/flow/settings.tcl; fi
+
+# SYNTHESIS
+# Release 1.0's script, constraints and effort, with four lanes.
+$(L4_STAMPS)/synth.sha: $(L4_DESIGN) $(STACK_TECH_LEF) FORCE
+	$(call stamp,sha256sum $(L4_STAMPS)/src.sha $(FUNC_SDC) tools/synth.tcl $(STAMP_DIR)/stack.sha; \
+		echo lanes $(L4_LANES) vt $(SYNTH_VT) effort $(SYNTH_EFFORT); $(synth_version))
+
+$(L4_SYNTH): NUM_LANES := $(L4_LANES)
+$(L4_SYNTH): $(L4_STAMPS)/synth.sha
+	rm -rf $(L4_SYNTH_DIR)
+	mkdir -p $(L4_SYNTH_DIR)
+	$(call synth_run_in,$(L4_SYNTH_DIR),$(L4_RTL)) 2>&1 | tee $(L4_SYNTH_DIR)/synth.log
+	test -s $@
+	cat $(L4_SYNTH_DIR)/counts.txt
+
+l4-synth: $(L4_SYNTH)
+
+# BENCH
+# The derivative's lock, description and bench at four lanes (CI), and with
+# coverage and mutants on its RTL.
+l4-bench: $(L4_DESIGN)
+	signoff run $(L4_CONFIG) --only lock,design,bench --out $(BUILD)/signoff/l4-bench -j $(THREADS)
+
+l4-full-bench: $(L4_DESIGN)
+	signoff run $(L4_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD)/signoff/l4-full-bench -j $(THREADS)
+
+# LAYOUT
+# Floorplan, grid and scan swap; the spare cells; placement and scan stitch;
+# the test-enable tree; then repair, the tree, routing, the ECO stage and GDS.
+l4_stage_env = cd $(L4_ROOT) && PLATFORM_DIR=$(LAYOUT_PLATFORM) NETLIST=$(L4_SYNTH) SDC=$(LAYOUT_SDC)
+
+# $(call l4_own_stage,SCRIPT,FROM FOLDER,TO FOLDER): one of the derivative's own stages, which reads
+# the last database of one folder and saves the first of the next
+define l4_own_stage
+	@mkdir -p $(3)/logs
+	$(l4_stage_env) LAYOUT_DIR=$(2) STAGE_OUT=$(3) $(layout_shell) $(1) > $(3)/logs/$(notdir $(basename $(1))).log 2>&1 || \
+		{ tail -20 $(3)/logs/$(notdir $(basename $(1))).log; rm -f $@; exit 1; }
+	@grep -h "^spare\|^test enable\|^worst" $(3)/logs/$(notdir $(basename $(1))).log || true
+endef
+
+.PHONY: l4-base l4-spares l4-stitch l4-test-enable l4-place l4-layout
+
+l4-base: $(L4_SYNTH) l4-root
+	$(call l4_make,scan-swap,$(L4_BASE))
+
+$(L4_STAMPS)/spares.sha: l4-base FORCE
+	$(call stamp,sha256sum $(L4)/spares.tcl $(L4_ROOT)/flow/settings.tcl flow/common.tcl $(L4_BASE)/3_scan_swap.odb)
+
+$(L4_PLACE)/3_scan_swap.odb: $(L4_STAMPS)/spares.sha
+	$(call l4_own_stage,$(L4)/spares.tcl,$(L4_BASE),$(L4_PLACE))
+
+l4-spares: $(L4_PLACE)/3_scan_swap.odb
+
+l4-stitch: l4-spares
+	$(call l4_make,scan-stitch,$(L4_PLACE),-o $(L4_PLACE)/3_scan_swap.odb)
+
+$(L4_STAMPS)/test_enable.sha: l4-stitch FORCE
+	$(call stamp,sha256sum $(L4)/test_enable.tcl $(L4_ROOT)/flow/settings.tcl flow/common.tcl $(L4_PLACE)/5_scan_stitch.odb)
+
+$(L4_LAYOUT)/5_scan_stitch.odb: $(L4_STAMPS)/test_enable.sha
+	$(call l4_own_stage,$(L4)/test_enable.tcl,$(L4_PLACE),$(L4_LAYOUT))
+
+l4-test-enable: $(L4_LAYOUT)/5_scan_stitch.odb
+
+l4-place: l4-test-enable
+	$(call l4_make,place-repair check-floorplan,$(L4_LAYOUT),-o $(L4_LAYOUT)/5_scan_stitch.odb)
+
+l4-layout: l4-place
+	$(call l4_make,gds,$(L4_LAYOUT),-o $(L4_LAYOUT)/5_scan_stitch.odb)
+
+# FEED POINTS
+# Generated into the derivative's own sources file from its grid, which the
+# grid stage fixes.
+l4-sources: l4-layout
+	$(call l4_make,sources,$(L4_LAYOUT),-o $(L4_LAYOUT)/5_scan_stitch.odb)
+
+# PATH CLASSES
+# The worst setup path of each class at SS, with cell and wire delay, placed
+# (ideal clocks) and routed.
+l4_classes = cd $(L4_ROOT) && PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(L4_LAYOUT) CLASS_STAGE=$(1) \
+	$(layout_shell) $(G1)/path_classes.tcl > $(L4_LAYOUT)/logs/classes_$(1).log 2>&1 || \
+	{ tail -20 $(L4_LAYOUT)/logs/classes_$(1).log; exit 1; }; grep "^class" $(L4_LAYOUT)/logs/classes_$(1).log
+
+.PHONY: l4-classes-place l4-classes l4-equiv-place l4-equiv l4-early l4-checks check-l4-floorplan-fault \
+	l4-crossings check-l4-crossings-fault l4-image signoff-l4
+
+l4-classes-place: l4-place
+	$(call l4_classes,6_place_repair)
+
+l4-classes: l4-layout l4-classes-place
+	$(call l4_classes,10_eco)
+
+# EQUIVALENCE
+# The placed netlist (in CI) and the routed one (at sign-off) against the
+# derivative's RTL.
+l4-equiv-place l4-equiv: NUM_LANES := $(L4_LANES)
+
+l4-equiv-place: l4-place
+	$(call equiv_run_on,$(L4_LAYOUT)/6_place_repair.v,$(L4_SYNTH_DIR)/stages,$(L4_DIR)/equiv/place,$(L4_RTL))
+
+l4-equiv: l4-layout
+	$(call equiv_run_on,$(L4_FINAL).v,$(L4_SYNTH_DIR)/stages,$(L4_DIR)/equiv/final,$(L4_RTL))
+
+# CHECKS
+l4-early: l4-place $(MACRO_LIB) $(STACK_TECH_LEF)
+	signoff run $(L4_CONFIG) --early $(L4_LAYOUT)/6_place_repair.def --out $(BUILD)/signoff/l4-early -j $(THREADS)
+
+# The project's own checks on the derivative's layout: floorplan at its rule,
+# clock trees at the tree and routed, GDS stack, feed points, scan shift
+# through every chain, the four-state reset check and the SLVT share.
+l4-checks: l4-layout
+	$(call l4_make,check-floorplan check-clock-tree check-gds check-sources scan-shift reset-x vt-share,$(L4_LAYOUT),\
+		-o $(L4_LAYOUT)/5_scan_stitch.odb)
+
+# The floorplan check must fail on the derivative's placement with the die a
+# site wider than its settings and with a utilization rule that the outline
+# was not sized by.
+L4_FAULTS := $(L4_DIR)/faults
+
+check-l4-floorplan-fault: l4-place
+	@mkdir -p $(L4_FAULTS)
+	sed 's/^DIEAREA ( 0 0 ) ( \([0-9]*\) \([0-9]*\) ) ;/DIEAREA ( 0 0 ) ( 125118 \2 ) ;/' $(L4_LAYOUT)/6_place_repair.def \
+		> $(L4_FAULTS)/wide_die.def
+	! cmp -s $(L4_LAYOUT)/6_place_repair.def $(L4_FAULTS)/wide_die.def
+	! python3 scripts/check_floorplan.py --def $(L4_FAULTS)/wide_die.def --netlist $(L4_SYNTH) \
+		--settings $(L4_ROOT)/flow/settings.tcl --platform $(LAYOUT_PLATFORM) > $(L4_FAULTS)/wide_die.log
+	grep "^FAIL die outline: 125.118 x 85.320" $(L4_FAULTS)/wide_die.log
+	sed 's/^set utilization_rule .*/set utilization_rule 0.55/' $(L4_ROOT)/flow/settings.tcl > $(L4_FAULTS)/rule.tcl
+	! cmp -s $(L4_ROOT)/flow/settings.tcl $(L4_FAULTS)/rule.tcl
+	! python3 scripts/check_floorplan.py --def $(L4_LAYOUT)/6_place_repair.def --netlist $(L4_SYNTH) \
+		--settings $(L4_FAULTS)/rule.tcl --platform $(LAYOUT_PLATFORM) > $(L4_FAULTS)/rule.log
+	grep "^FAIL utilization at synthesis at the rule of 55.0%" $(L4_FAULTS)/rule.log
+	@echo "the floorplan check failed on the wider die and on the wrong rule"
+
+# CROSSINGS
+# Setup and hold between the registers of clk and axi_clk, each corner in a
+# session of its own, beside release 1.0's. The clocks are release 1.0's, so
+# nothing comes off release 1.0's slack, and no slack may be negative.
+L4_CROSSINGS := $(L4_DIR)/crossings
+L4_CROSSING_TABLES := $(foreach corner,$(G1_CROSSING_CORNERS),$(L4_CROSSINGS)/mtr_l4_$(corner).tsv)
+
+$(L4_CROSSINGS)/mtr_l4_%.tsv: FORCE | l4-layout
+	@mkdir -p $(L4_CROSSINGS)/logs
+	@rm -f $@
+	cd $(L4_ROOT) && CROSSING_CORNER=$* CROSSING_TABLE=$(CURDIR)/$@ PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DIR=$(L4_LAYOUT) \
+		$(layout_shell) $(G1)/crossings.tcl > $(CURDIR)/$(L4_CROSSINGS)/logs/mtr_l4_$*.log 2>&1 || \
+		{ tail -20 $(CURDIR)/$(L4_CROSSINGS)/logs/mtr_l4_$*.log; rm -f $(CURDIR)/$@; exit 1; }
+
+# $(call l4_check_crossings,DERIVATIVE TABLES)
+l4_check_crossings = python3 scripts/check_crossings.py --release $(G1_RELEASE_TABLES) --grade $(1) --name derivative \
+	--full-reduction 0 --latch-reduction 0
+
+l4-crossings: $(G1_RELEASE_TABLES) $(L4_CROSSING_TABLES)
+	$(call l4_check_crossings,$(L4_CROSSING_TABLES)) | tee $(L4_CROSSINGS)/check.txt
+
+# The check must fail on a copy of the fast table with the hold slack from
+# axi_clk to clk between flops at -1 ps.
+check-l4-crossings-fault: $(G1_RELEASE_TABLES) $(L4_CROSSING_TABLES)
+	@mkdir -p $(L4_CROSSINGS)/faults
+	awk -F'\t' -v OFS='\t' '$$2 == "axi_clk->clk" && $$3 == "flop" && $$4 == "hold" { $$5 = "-1.0" } 1' \
+		$(L4_CROSSINGS)/mtr_l4_fast.tsv > $(L4_CROSSINGS)/faults/negative_fast.tsv
+	! cmp -s $(L4_CROSSINGS)/mtr_l4_fast.tsv $(L4_CROSSINGS)/faults/negative_fast.tsv
+	! $(call l4_check_crossings,$(L4_CROSSINGS)/mtr_l4_slow.tsv $(L4_CROSSINGS)/faults/negative_fast.tsv) \
+		> $(L4_CROSSINGS)/faults/negative.log
+	grep "^FAIL axi_clk->clk flop hold at fast: derivative slack -1.0 ps" $(L4_CROSSINGS)/faults/negative.log
+	@echo "check_crossings failed on the negative hold slack"
+
+# PICTURE
+l4-image: l4-layout
+	$(call l4_make,layout-image,$(L4_LAYOUT),-o $(L4_LAYOUT)/5_scan_stitch.odb LAYOUT_DEF=$(L4_FINAL).def)
+	cp $(L4_LAYOUT)/layout.png $(L4_DIR)/l4.png
+
+# SIGN-OFF
+signoff-l4: l4-layout $(L4_DESIGN) $(MACRO_LIB) $(STACK_TECH_LEF)
+	signoff run $(L4_CONFIG) --out $(BUILD)/signoff/mtr_l4 -j $(THREADS) $(SIGNOFF_FLAGS)
+
+# SPARE CELLS
+# The spares against the plan: kinds, count, groups in every lane column and
+# in the shared area, ties, open outputs, names and fixed places, on the placed
+# layout (CI) and on the final one.
+l4_spare_check = python3 scripts/check_spares.py --def $(1) --settings $(L4_ROOT)/flow/settings.tcl \
+	--counts $(L4_SYNTH_DIR)/counts.txt --platform $(LAYOUT_PLATFORM)
+
+.PHONY: check-l4-spares-place check-l4-spares check-l4-spares-fault
+
+check-l4-spares-place: l4-place
+	$(call l4_spare_check,$(L4_LAYOUT)/6_place_repair.def)
+
+check-l4-spares: l4-layout
+	$(call l4_spare_check,$(L4_FINAL).def)
+
+# The check must fail on a copy of the placed layout with one spare's output
+# joined to a logic net and on one with lane 3's spares taken out.
+L4_SPARE_DEF := $(L4_LAYOUT)/6_place_repair.def
+
+check-l4-spares-fault: l4-place
+	@mkdir -p $(L4_FAULTS)
+	awk '/^COMPONENTS/ { part = "cells" } /^NETS/ { part = "nets" } \
+		part == "cells" && spare == "" && $$2 ~ /^spare_/ && $$3 !~ /^TIE/ { spare = $$2 } \
+		part == "nets" && !joined && $$1 == "-" && $$2 !~ /^spare_/ { sub(/- [^ ]+/, "& ( " spare " Y )"); joined = 1 } 1' \
+		$(L4_SPARE_DEF) > $(L4_FAULTS)/spare_joined.def
+	! cmp -s $(L4_SPARE_DEF) $(L4_FAULTS)/spare_joined.def
+	! $(call l4_spare_check,$(L4_FAULTS)/spare_joined.def) > $(L4_FAULTS)/spare_joined.log
+	grep "^FAIL every spare output open: 1 joined: spare_" $(L4_FAULTS)/spare_joined.log
+	sed '/^COMPONENTS/,/^END COMPONENTS/{/^    - spare_l3g/d}' $(L4_SPARE_DEF) > $(L4_FAULTS)/spare_lane3.def
+	! cmp -s $(L4_SPARE_DEF) $(L4_FAULTS)/spare_lane3.def
+	! $(call l4_spare_check,$(L4_FAULTS)/spare_lane3.def) > $(L4_FAULTS)/spare_lane3.log
+	grep "^FAIL lane 3 column has at least 4 spare groups: 0" $(L4_FAULTS)/spare_lane3.log
+	@echo "check_spares failed on both faulty layouts"
