@@ -272,7 +272,9 @@ foreach group $groups {
   set first 0
   for {set index 0} {$index < $tie_count} {incr index} {
     set tie [odb::dbInst_create $block $tie_master "spare_${group_name}_tie_$index"]
-    set net [odb::dbNet_create $block "spare_${group_name}_tie_$index"]
+    # A net named as its tie cell breaks the parasitics: the SPEF reader takes
+    # the net's inner nodes for pins of the instance and loses them.
+    set net [odb::dbNet_create $block "spare_${group_name}_tie_${index}_out"]
     [$tie findITerm $tie_output] connect $net
     set share [expr {([llength $inputs] * ($index + 1)) / $tie_count - $first}]
     foreach iterm [lrange $inputs $first [expr {$first + $share - 1}]] {
