@@ -183,5 +183,6 @@ sources: $(LAYOUT_FINAL).def
 	python3 scripts/power_sources.py --def $(LAYOUT_FINAL).def --out $(SOURCES)
 
 check-sources: $(LAYOUT_FINAL).def
-	python3 scripts/power_sources.py --def $(LAYOUT_FINAL).def --out $(BUILD)/sources.toml
-	cmp -s $(BUILD)/sources.toml $(SOURCES) || { echo "$(SOURCES) is out of date: make sources"; exit 1; }
+	@mkdir -p $(LAYOUT_DIR)/reports
+	python3 scripts/power_sources.py --def $(LAYOUT_FINAL).def --out $(LAYOUT_DIR)/reports/sources.toml
+	cmp -s $(LAYOUT_DIR)/reports/sources.toml $(SOURCES) || { echo "$(SOURCES) is out of date: make sources"; exit 1; }
