@@ -12,6 +12,9 @@ Release 1.2 has exactly release 1.1's ports, cycles and behaviour, with ``clk`` 
 Its latency is nine cycles, each lane takes one request per cycle, and a request to an unconfigured meter is marked red.
 Everything in this note holds for it, with these clock rates in place of those in "Clocks and resets".
 
+Release 1.3, the four-lane derivative, has release 1.1's clocks, cycles and behaviour with ``NUM_LANES`` = 4.
+Its lane ports are narrower and its address map has fewer lanes, as given in "Release 1.3: four lanes".
+
 Clocks and resets
 -----------------
 
@@ -440,3 +443,47 @@ Power-up
 ~~~~~~~~
 
 Both resets must be applied together at power-up. The memories then hold unknown values, which no output shows until a configuration write has initialized the meter.
+
+Release 1.3: four lanes
+-----------------------
+
+Release 1.3 is built with ``NUM_LANES`` = 4.
+The lane ports take the widths below, and every other port keeps the width given in the tables above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width, five lanes (releases 1.0 to 1.2)
+     - Width, four lanes (release 1.3)
+   * - ``req_valid``
+     - in
+     - 5
+     - 4
+   * - ``req_meter``
+     - in
+     - 35
+     - 28
+   * - ``req_length``
+     - in
+     - 70
+     - 56
+   * - ``req_color``
+     - in
+     - 10
+     - 8
+   * - ``res_valid``
+     - out
+     - 5
+     - 4
+   * - ``res_color``
+     - out
+     - 10
+     - 8
+
+The address map keeps its three-bit lane field.
+By the rule in "Address map", an access with a lane of 4 to 7 gets DECERR and has no effect.
+This holds for reads and writes of either word and either half, and for a write with ``wstrb`` not 1111, which gets DECERR and not SLVERR.
+A read answered with DECERR returns zero data.
+In releases 1.0 to 1.2 the same holds for lanes 5 to 7.
