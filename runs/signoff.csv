@@ -41,3 +41,17 @@ mtr_eco1,setup_slack_ns,0.087636
 mtr_eco1,synth_cells,25047
 mtr_eco1,timed_endpoints,28802
 mtr_eco1,wire_length_um,172772
+mtr_l4,bench_latency_cycles,9
+mtr_l4,bench_updates_per_cycle,4
+mtr_l4,cell_area_um2,4011.29
+mtr_l4,core_area_um2,10037.1
+mtr_l4,die_area_um2,10670.5
+mtr_l4,excepted_endpoints,0
+mtr_l4,exceptions,2
+mtr_l4,hold_slack_ns,0.011083
+mtr_l4,period_ns,1.25
+mtr_l4,power_mw,21.2498
+mtr_l4,setup_slack_ns,0.063184
+mtr_l4,synth_cells,20038
+mtr_l4,timed_endpoints,23302
+mtr_l4,wire_length_um,138185
