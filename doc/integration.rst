@@ -272,3 +272,84 @@ The drop rests on the assumed bump map and on 1.875 mW for each register file, s
 
 Hold inside the block has 8.4 ps of slack at FF with the views' constraints (9.1 ps in sign-off, run release-1.2), and that is all the margin the block leaves for the top. The grade repairs hold to 10 ps where release 1.0 repaired it to 5 ps, so that this margin is not smaller than release 1.0's.
 As for release 1.0, the top should time at least one copy flat, with the routed netlist and its parasitics, before it trusts the models for hold.
+
+Release 1.3: the four-lane derivative
+-------------------------------------
+
+Release 1.3 (level ``mtr_l4``) is release 1.1's function with four lanes, laid out in an outline of its own (plan, "Release 1.3: the four-lane derivative").
+The chip places 32 copies, each beside the match stage of four 400G ports, so every lane is fed and the tie-off rule of "Lane count" does not apply.
+Clocks, port budgets, resets, the time base, the idle-cycle rule, the stack and scan shift are as given above for release 1.0, with the chain order of the derivative's routed netlist.
+Its hand-off views, the same set as in "Views", come with release 1.3 and are not built yet.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four-lane copies (release 1.3)
+     - Five-lane copies (releases 1.0 to 1.2)
+   * - Outline of a copy
+     - 125.064 x 85.320 um
+     - 139.428 x 93.960 um
+   * - Area of a copy
+     - 10,670.5 um2
+     - 13,101 um2
+   * - Copies for 128 ports
+     - 32
+     - 26, two lanes of the last unused
+   * - Total area
+     - 341,456 um2
+     - 340,626 um2
+
+Pins
+~~~~
+
+A copy has 265 signal pins on its south edge, M5 and M7 alternately, at a pitch of 0.288 um within each group (each pin snapped to a track of its layer), in the lane-major order of "Pins": lanes 0 and 1, the shared group, then lanes 2 and 3.
+In the floorplan of run l4-trial they run from x = 12.780 um (``req_valid[0]``) to x = 112.284 um (``res_color[7]``), with ``clk`` at x = 40.092 um and ``axi_clk`` at x = 45.276 um, both on M5.
+The exact positions are in the block's LEF.
+
+Power
+~~~~~
+
+The limits are those of release 1.0, a budget of 40 mW for the block and 21 mV of static drop on each rail, with each register file at its stated 1.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power of the bench's workload run at TT (four updates per cycle)
+     - 21.25 mW, of which 12.01 mW in the eight register files (run l4-1)
+   * - Static drop, worst on VDD and on VSS
+     - 7.98 mV (1.14%) on VDD and 9.48 mV (1.35%) on VSS, each at a clock leaf buffer (run l4-1)
+
+The feed points come from the same assumed bump map as release 1.0's, laid over the derivative's die, so the drop is an estimate until chip integration confirms the map and the register files' power.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries combinational spare cells for a metal-only ECO on the chip's copies.
+They are named ``spare_*``, fixed in place, with their inputs on tie cells and their outputs open.
+There are no spare flip-flops, so a change that needs a register changes the base layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value (run l4-1)
+   * - Count
+     - 200 spare cells and 60 tie cells for their inputs, about 1% of the 20,027 logic cells at synthesis
+   * - Mix
+     - 40 INVx2, 40 NAND2x1, 40 NOR2x1, 20 BUFx2, 20 AOI21x1, 20 OAI21x1 and 20 AOI22x1, all LVT
+   * - Places
+     - 20 groups of ten spares and three tie cells: four groups up each of the four lane columns, and four across the shared area at the middle of the south edge (x = 44.5 to 80.5 um, y = 2.4 to 14.4 um); 40 spares in each lane column and 40 in the shared area
+
+Hold
+~~~~
+
+The derivative repairs hold to 10 ps at every corner, as release 1.2 does.
+Hold inside the block has 11.1 ps of slack at FF in sign-off (run l4-1), and that is all the margin the block leaves for the top.
+As for the other releases, the top should time at least one copy flat, with the routed netlist and its parasitics, before it trusts the models for hold.
+

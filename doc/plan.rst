@@ -690,3 +690,188 @@ The shift mode uses release 1.0's shift constraints.
 Releases 1.0 and 1.1 keep SIGNOFF PASS with no pending row.
 Release 1.2 is the grade's layout once ``mtr_1g`` gives SIGNOFF PASS with ``--release`` from a clean checkout, which allows nothing open.
 Our checks (scan shift, four-state reset, GDS stack, SLVT share, clock trees and crossings) run on its layout, and its hand-off views are built from that layout.
+
+Release 1.3: the four-lane derivative
+-------------------------------------
+
+Release 1.3 is release 1.1's function with four lanes and eight register files, at release 1.0's clocks, in an outline of its own.
+Its level and configuration are named ``mtr_l4`` (``signoff/mtr_l4.toml``, which includes the locked ``signoff/mtr_l4.limits.toml``).
+The top module, modes, clocks, port names and bench figures are those of the earlier releases.
+Releases 1.0 to 1.2 stay as they are and keep SIGNOFF PASS.
+
+Why four lanes
+~~~~~~~~~~~~~~
+
+The chip's floorplan places 32 copies of the block, each beside the match stage of four 400G ports.
+A five-lane copy in that floorplan has a lane that nothing feeds, and the alternative is to split the match stages again for 26 copies, the last of which meters three ports (see "Lane count").
+The silicon is about the same either way, 32 x 10,670.5 = 341,456 um2 of four-lane copies against 26 x 13,101 = 340,626 um2 of five-lane ones.
+What the derivative gains is the chip's own partition, with no idle lane and no uneven last copy.
+Each copy is about a fifth smaller than release 1.0 (81% of its die), and drops the idle lane's leakage and clock load.
+
+Function and bench
+~~~~~~~~~~~~~~~~~~
+
+The derivative has release 1.1's function, latency and register map, at 800 and 400 MHz with release 1.0's uncertainties, derates, port budgets and constraint files.
+Its sources are ECO 1's patched copy with three patches of ``derivative/l4/`` applied after ECO 1's, in a copy in ``build/l4/src``.
+Each patch changes one line, and no other source changes for four lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 22 46
+
+   * - File
+     - Line
+     - Change
+     - Reason
+   * - ``rtl/mtr.sv``
+     - 3
+     - default of ``NUM_LANES`` from 5 to 4
+     - Sign-off reads the top's parameter defaults, and a bench may not override a parameter.
+   * - ``tb/mtr_tb.sv``
+     - 6
+     - ``LANES`` from 5 to 4
+     - The bench's lane count follows the top's default. It sizes the lane ports and the AXI run's accesses to missing lanes (lanes 4 to 7).
+   * - ``tests/reset/reset_x_tb.sv``
+     - 6
+     - ``NUM_LANES`` from 5 to 4
+     - The project's gate-level reset check drives the netlist's lane ports, which have the width of four lanes.
+
+At four lanes sign-off's bench group passes all 15 checks, with 4.000 updates per cycle and a latency of nine cycles (``make l4-bench``).
+The register map keeps its three-bit lane field, and an access to lane 4 to 7 gets DECERR, as the interface note gives for a lane that is not built. The AXI run checks that response at every missing lane.
+
+Outline
+~~~~~~~
+
+The outline follows release 1.0's rules, applied to the derivative's first synthesis (run l4-trial), which ran release 1.0's synthesis script, constraints and effort on release 1.1's RTL at four lanes.
+That run gave 20,038 cells, of which 20,027 logic cells (5,539 inverters, 5,472 flops and 56 clock gates among them), 2,973.4 um2 of cell area, no SLVT cell and eight macros of 8.36 x 33.6 um (2,247.2 um2).
+
+At 52% the core is (2,973.4 + 2,247.2) / 0.52 = 10,040 um2, which at 1.5:1 is about 122.7 x 81.8 um.
+In whole sites and rows that is 2,272 sites of 0.054 um by 303 rows of 0.27 um, a core of 122.688 x 81.810 um.
+Two rules from release 1.0 place the core in the die:
+
+- The macros stand flush with the core top and have their pins on M4, so the core top must lie on both the row grid (0.27 um) and the M4 tracks (0.048 um), that is on a multiple of 2.16 um. With 303 rows the south margin must be a number of rows *n* for which *n* + 303 is a multiple of eight. The first such *n* of at least four rows is nine (2.430 um), which puts the core top at 84.240 um, 39 x 2.16 um.
+- The macros' pin edges must lie at least 0.016 um from every M5 track (pitch 0.048 um, offset 0.012 um). A west margin of four rows' width (1.080 um, 20 sites), or one site more, fails this at lane 3's configuration memory. With 22 sites (1.188 um) lane 0's state memory has its pin edge at 9.548 um and lane 3's configuration memory at 115.516 um, and both clear the tracks by at least 0.016 um.
+
+The north margin is four rows (1.080 um) and the east margin equals the west one.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Figure
+     - Release 1.3 (run l4-trial)
+     - Release 1.0
+   * - Logic cells at synthesis
+     - 20,027
+     - 24,992 (run synth-1)
+   * - Cells and macros at synthesis
+     - 2,973.4 + 2,247.2 um2
+     - 3,705.1 + 2,809.0 um2 (run synth-1)
+   * - Core
+     - 122.688 x 81.810 um at (1.188, 2.430), aspect 1.4997
+     - 137.160 x 91.260 um at (1.080, 1.620)
+   * - Die
+     - 125.064 x 85.320 um, 10,670.5 um2
+     - 139.428 x 93.960 um, 13,101 um2
+   * - Utilization at synthesis
+     - 52.01%
+     - 52.04%
+   * - Lane column, channel between macros, column below them
+     - 30.672, 13.952 and 48.210 um
+     - about 27.4, 10.7 and 57.7 um (run place-1)
+
+The core, die and utilization are from the floorplan stage of run l4-trial.
+The outline stands in ``derivative/l4/settings.tcl``, and the floorplan check holds the layout to it, to 52% within half a point and to 1.5:1 within 1%.
+
+Pins
+~~~~
+
+Four lanes have 4 x 27 + 157 = 265 pins (see "Pins" under "Sizes and margins").
+They stand on the south edge, M5 and M7 alternately, in lane-major order: lanes 0 and 1, the shared group, lanes 2 and 3.
+Release 1.0's floorplan stage places them at a pitch of 0.288 um (run l4-trial), so pins on one layer stand 0.576 um apart, which is 12 M5 tracks or 9 M7 tracks.
+The straps stop at the core edge, 2.430 um north of the pins, which leaves an M7 pin under a strap more room to change layer than release 1.0's 1.62 um.
+
+Power grid and feed points
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The grid is release 1.0's design on the new outline, built by the frozen grid stage: M1 rails, M6 and M7 straps, the one-track M7 straps at the channel row ends, the finer M6 pitch over the macro row and M5 straps over the macros.
+In run l4-trial the grid stage measured 21.7% of the M6 tracks (277 of 1,279) and 24.3% of the M7 tracks (466 of 1,917) taken, against 25%.
+
+The feed points come from the same assumed bump map as release 1.0 (a VDD and VSS checkerboard on a 40 um grid, the block's origin on the grid, a 20 um pad over each bump), laid over the new die.
+They are generated from the derivative's grid into its own sources file, ``signoff/mtr_l4.sources.toml``.
+The limits are release 1.0's, 21 mV (3% of 0.7 V) of static drop on each rail with each register file at 1.5 mW.
+
+We expect about 21 mW for the workload.
+Release 1.0's workload took 25.95 mW, of which 15.01 mW in the ten register files, which leaves 10.94 mW for five lanes and the shared logic. Four fifths of that is 8.75 mW, and the eight register files add 12 mW.
+That is 30 mA on each rail. The checkerboard puts one VDD bump on each 3,200 um2, about 3.1 over the core, so each feeds about 10 mA, as release 1.0's workload did (37 mA over about 3.9 bumps).
+We therefore expect a drop near release 1.0's 14.2 mV on VDD, inside 21 mV. Run l4-1 measured 21.25 mW, 7.98 mV on VDD and 9.48 mV on VSS (integration notes), and like release 1.0's these rest on the register files' stated power and the assumed bumps.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative is the first layout that a metal-only ECO can follow.
+
+- About 1% of the logic cells are spare (``spare_share``, of the logic cells as sign-off counts them), so about 200 at 20,027.
+- They are combinational LVT cells only: inverters, buffers, NAND, NOR, AOI and OAI gates, taken in the order of ``spare_mix`` in the derivative's settings.
+- They stand in groups, four up each lane column and four across a shared area at the middle of the south edge, so that every part of the logic has spares nearby.
+- Their inputs are on tie cells (at most eight inputs to a tie) and their outputs are open. Cells and tie nets are named ``spare_*``.
+- The derivative's own stage inserts them after the scan swap and fixes them on free sites before global placement, with ``dont_touch`` so that repair neither rebuffers the tie nets nor resizes or removes the spares.
+- They count in the utilization of the placed and routed layout, not in the 52% at synthesis that sized the outline.
+
+A metal-only ECO takes a spare near the change, moves its inputs from the tie net to the nets that the change needs and connects its output, changing wires and vias only.
+There is no spare flip-flop.
+Inserted before the scan swap, it would be swapped and stitched into a chain. With a tied clock it fails the constraints check, and a plain flop on ``clk`` outside the chains breaks full scan.
+An ECO that needs a register is therefore a placement ECO on the base layers, as release 1.1's was.
+
+Sign-off's structure check may report the spares, whose outputs drive nothing. They would be listed under ``[[allow]]`` in ``signoff/mtr_l4.toml`` only for what it reports, because an entry that matches nothing fails. In run l4-1 it reported nothing on them, so the configuration has no entry for them.
+``make check-l4-spares`` checks the kinds, count, groups, ties, open outputs, names and fixed places on the layout, and ``make check-l4-spares-fault`` shows it failing with one spare output joined to a logic net and with lane 3's spares removed.
+
+Test enable and hold
+~~~~~~~~~~~~~~~~~~~~
+
+In release 1.0 the flow's repair buffered ``scan_en`` as an ordinary net, and one INVx1 drove 14 loads spread across a lane.
+The worst functional slew was 312.4 ps against 320 ps, at ``g_lane[0].u_lane.ad_config_gate.gate/SE`` (run release-1.0).
+
+The derivative builds a tree for ``scan_en`` in a stage of its own after the scan stitch, when the loads have their places.
+It removes the placer's buffers on the net, groups the SE pins of the scan flops and clock gates by location, and drives each group from a leaf buffer (at most 24 pins within 20 um of half perimeter), with branch buffers and a root buffer by the pin.
+The tree is marked ``dont_touch``, so that repair leaves it alone, and the stage stops if the estimated slew at any of its pins passes 150 ps (the ``test_enable_*`` settings).
+In run l4-1 the stage's estimate on the placed layout gave at worst 67.7 ps at an SE pin, and the routed layout 87.1 ps at SS (``g_lane[3].u_lane.ad_config_gate.gate/SE``, from OpenSTA with sign-off's SS parasitics), against release 1.0's 312.4 ps. Sign-off's worst functional slew is now 207.6 ps at SS, at a clock gate's ENA pin.
+
+Hold is repaired to 10 ps at every corner, as in release 1.2, where release 1.0 repaired it to 5 ps and left 6.8 ps at FF in sign-off.
+The extra hold buffers count in the routed utilization.
+
+How it is made
+~~~~~~~~~~~~~~
+
+- Release 1.0's flow runs unchanged from a shadow root, ``build/l4/root``, whose ``flow/settings.tcl`` is release 1.0's settings followed by ``derivative/l4/settings.tcl``. No frozen file is edited.
+- The spare cells and the test-enable tree cannot be set by settings, so they are stages of the derivative's own (``derivative/l4/spares.tcl`` and ``derivative/l4/test_enable.tcl``) between the frozen stages.
+- Each own stage reads the last database of one layout folder and saves the first of the next. ``build/l4/base`` holds the floorplan, grid and scan swap, ``build/l4/place`` the spares, placement and scan stitch, and ``build/l4/layout`` the test-enable tree and everything from placement repair to the GDS.
+- The make targets are ``l4-*`` (``l4-synth``, ``l4-place``, ``l4-layout``, ``l4-checks`` and others), with ``signoff-l4`` and ``check-l4-spares``, and every result goes to ``build/l4``.
+
+Run time and CI
+~~~~~~~~~~~~~~~
+
+CI took about 24 minutes before this release.
+It now builds every level through placement, with its bench, early sign-off and equivalence there, and ``make signoff`` rebuilds the whole layouts of the releases already signed off, with the checks that need them.
+For the derivative CI runs its lock, design and bench groups, its synthesis and layout through placement repair with the floorplan check and its fault, the early sign-off on the placed DEF, the equivalence of the placed netlist with its RTL, and the spare-cell check and its fault on the placed layout.
+Both of the derivative's own stages therefore run in CI.
+The aim is to stay near 30 minutes. On a clean clone of commit cacb7e3 CI took 15 minutes (897 s), with a sign-off running beside it on the same machine; the README gives that figure.
+
+Risks
+~~~~~
+
+- Setup. Synthesis estimated -19.4 ps of setup slack in run l4-trial (-2.0 ps for release 1.0 in run synth-1), with no placement behind the estimate. The trial placement of run l4-trial met the clock by 98.9 ps, and with the spare cells placed first and the test-enable tree built the same stage gave 80.8 ps (run l4-1). Routed, sign-off gave +63.2 ps at SS (run l4-1), so no further lever was needed in the first pass. If a later change makes it fall short, a higher synthesis effort, as an option of the derivative's targets, comes first, as it did for the speed grade.
+- M7 track share. The grid takes 24.3% of the M7 tracks, 0.7 points under the limit, and the grid stage stops above 25%.
+- Bump map. The bumps fall differently over the smaller die than over release 1.0's, and the drop depends on where they land. Chip integration must confirm the map for the derivative's die.
+- Spares in the structure check. The first full sign-off (run l4-1) reported nothing on the spares, so ``[[allow]]`` has no entry for them; a later change to the spares must keep it that way or add the entry that the check asks for.
+
+Sign-off of release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``signoff/mtr_l4.toml`` includes the locked limits (release 1.0's clocks and port budgets, 1.5 mW for each register file, a ceiling of 40,000 cells, at least four updates per cycle and at most ten cycles of latency) and the derivative's sources file.
+It has no ``[frozen]`` table, because the whole layout is new.
+
+Before closure starts, the outline is added to the locked limits as a goal on ``die_area_um2``, as release 1.0's was at RTL freeze, and the bench patch is locked beside the bench.
+Neither has been done yet.
+``make signoff`` signs off all four configurations, and for the derivative also runs our checks on its layout: floorplan at 52%, clock trees, GDS stack, feed points, scan shift, four-state reset, SLVT share, the spare cells, and the crossings at the bridge with no negative slack.
+Release 1.3 is the derivative's layout once ``mtr_l4`` gives SIGNOFF PASS with ``--release`` from a clean checkout, with its hand-off views built from that layout.
