@@ -195,3 +195,30 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0 in each draw
      - as release-1.2
+   * - `l4-trial <l4-trial.rst>`_
+     - 16a10d3, derivative files in the work tree
+     - The four-lane derivative: synthesis at release 1.0's script and effort, the outline sized from it, a trial placement without spares
+     - −19.4 (estimate); +98.9 placed
+     - 0.0
+     - −7.7 (ideal clocks, before hold repair)
+     - 0 (global route estimate)
+     - not routed
+     - 2,973.4 cells and 2,247.2 macros at synthesis, 52.01% of the core
+   * - `l4-1 <l4-1.rst>`_
+     - 3d58560 (pass 1), cacb7e3 (pass 2), b5cd2cd (pass 3)
+     - The derivative's first full pass: spares, test-enable tree, clock trees, routing, ECO stage, GDS, sign-off and the project's own checks; SIGNOFF PASS from pass 2 on, figures written to ``signoff.csv`` (commit b3e95eb)
+     - +80.8 placed, +63.2 routed (sign-off)
+     - 0.0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 4,011.3 cells, 63.0% routed
+   * - `l4-drc-draws <l4-drc-draws.rst>`_
+     - cacb7e3
+     - DRC alone on seeds 3, 4 and 5 of the derivative's layout
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in each draw
+     - as l4-1

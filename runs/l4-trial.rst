@@ -99,4 +99,4 @@ The floorplan check passed, and the grid stage gave M6 straps 21.7% and M7 strap
 
 The global route of the placed cells had no overflow, and its tightest area was 66% full.
 The hold figure has ideal clocks and is repaired after the clock tree.
-With the spare cells placed first (run l4-1), the same stage gave 76.4 ps.
+With the spare cells placed first and the test-enable tree built (run l4-1), the same stage gave 80.8 ps.
