@@ -855,7 +855,7 @@ CI took about 24 minutes before this release.
 It now builds every level through placement, with its bench, early sign-off and equivalence there, and ``make signoff`` rebuilds the whole layouts of the releases already signed off, with the checks that need them.
 For the derivative CI runs its lock, design and bench groups, its synthesis and layout through placement repair with the floorplan check and its fault, the early sign-off on the placed DEF, the equivalence of the placed netlist with its RTL, and the spare-cell check and its fault on the placed layout.
 Both of the derivative's own stages therefore run in CI.
-The aim is to stay near 30 minutes. On a clean clone of commit cacb7e3 CI took 15 minutes (897 s), with a sign-off running beside it on the same machine; the README gives that figure.
+The aim is to stay near 30 minutes. On a clean clone of commit cacb7e3 CI took 15 minutes (897 s), with a sign-off running beside it on the same machine, and on one of commit 2c26ef2 16 minutes (943 s); the README gives both.
 
 Risks
 ~~~~~
