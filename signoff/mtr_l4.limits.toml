@@ -79,3 +79,10 @@ min = 4.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 10
+
+# OUTLINE, FIXED AFTER THE FIRST FULL PASS
+# 125.064 x 85.320 um, 52% utilization at the four-lane synthesis
+[[goal]]
+figure = "die_area_um2"
+min = 10660
+max = 10671
