@@ -154,7 +154,8 @@ signoff: signoff-mtr check-release-def signoff-eco1 eco1-checks signoff-1g 1g-ch
 
 routed-checks: check-eco-repair check-eco-fault check-clock-tree-fault check-gds-fault check-sources \
 	views check-views check-views-fault scan-shift-fault reset-x-fault vt-share-fault equiv \
-	eco1-equiv-final check-eco1-fault check-release-def-fault check-1g-crossings-fault check-l4-crossings-fault l4-equiv
+	eco1-equiv-final check-eco1-fault check-release-def-fault check-1g-crossings-fault check-l4-crossings-fault l4-equiv \
+	l4-views check-l4-views
 
 # RELEASED LAYOUT
 # The DEF of run release-1.0; the fault copy has one character changed.

@@ -284,3 +284,102 @@ check-l4-spares-fault: l4-place
 	! $(call l4_spare_check,$(L4_FAULTS)/spare_lane3.def) > $(L4_FAULTS)/spare_lane3.log
 	grep "^FAIL lane 3 column has at least 4 spare groups: 0" $(L4_FAULTS)/spare_lane3.log
 	@echo "check_spares failed on both faulty layouts"
+
+# HAND-OFF VIEWS
+# Release 1.0's set from the derivative's final layout, by release 1.0's view
+# stages in the shadow root: GDS, LEF abstract, Liberty at SS, TT and FF,
+# routed netlists with and without physical cells, SPEF at three corners and
+# standalone constraints of both modes. Beside them the routed DEF, from which
+# a later metal-only ECO starts, and the list of spare and tie cells written
+# from the final database.
+L4_VIEWS_LOGS := $(L4_VIEWS)/logs
+L4_VIEWS_FAULTS := $(L4_VIEWS)/faults
+L4_SPARE_LIST := $(L4_VIEWS)/mtr_spares.tsv
+L4_HOLD_MODES := func shift
+L4_HOLD_CORNERS := ss tt ff
+
+.PHONY: l4-views check-l4-views check-l4-view-release check-l4-view-hold check-l4-spare-list check-l4-views-fault
+
+l4-views: l4-layout
+	$(call l4_make,views,$(L4_LAYOUT),-o $(L4_LAYOUT)/5_scan_stitch.odb)
+	cp $(L4_FINAL).def $(L4_VIEWS)/mtr.def
+	@mkdir -p $(L4_VIEWS_LOGS)
+	$(l4_stage_env) LAYOUT_DIR=$(L4_LAYOUT) LAYOUT_FINAL=$(L4_FINAL) SPARE_LIST=$(L4_SPARE_LIST) \
+		$(layout_shell) $(L4)/spare_list.tcl > $(L4_VIEWS_LOGS)/spare_list.log 2>&1 || \
+		{ tail -20 $(L4_VIEWS_LOGS)/spare_list.log; rm -f $(L4_SPARE_LIST); exit 1; }
+	@grep "^spare list:" $(L4_VIEWS_LOGS)/spare_list.log
+	@ls -l $(L4_VIEWS)/mtr.def $(L4_SPARE_LIST)
+
+# CHECKS ON THE VIEWS
+# Release 1.0's checks (LEF pins against the layout, ports of every view,
+# each view read in a session of its own, models against flat timing at SS
+# and FF within 5 ps) and their faults, in the shadow root; hold inside the
+# block with the views' constraints; the spare list against the DEF.
+check-l4-views: check-l4-view-release check-l4-view-hold check-l4-spare-list check-l4-views-fault
+
+# The spare cells' outputs are open by design, so their 200 output pins have
+# no net. The SPEF read check asks each driver without parasitics for its
+# net's loads, and for these pins the timer warns that NULL stands for nothing
+# (STA-0106), once a pin. That warning may stand in the derivative's SPEF reads
+# (each allowed line is printed as a note); every other warning still fails.
+L4_VIEWS_READS := $(patsubst spef:%:SS,spef:%:SS:STA-0106,$(VIEWS_READS))
+
+# A further check holds the warnings to one for each spare output.
+L4_SPEF_READS := $(foreach corner,$(VIEWS_CORNERS),$(L4_VIEWS_LOGS)/read_spef_mtr_$(corner)_SS.log)
+
+# $(call l4_open_outputs,LOG): exit 1 unless LOG has one STA-0106 warning for each spare output
+l4_open_outputs = warnings=$$(grep -c '^\[WARNING STA-0106\]' $(1) || true); \
+	spares=$$(awk -F'\t' '$$1 ~ /^spare_/ && $$2 !~ /^TIE/' $(L4_SPARE_LIST) | wc -l); \
+	if [ "$$warnings" -eq "$$spares" ]; then echo "ok   $(1): $$warnings STA-0106 warnings for $$spares spare outputs"; \
+	else echo "FAIL $(1): $$warnings STA-0106 warnings for $$spares spare outputs"; false; fi
+
+check-l4-view-release: l4-views
+	$(call l4_make,check-views,$(L4_LAYOUT),-o $(L4_LAYOUT)/5_scan_stitch.odb VIEWS_READS='$(L4_VIEWS_READS)')
+	@for log in $(L4_SPEF_READS); do $(call l4_open_outputs,$$log); done
+
+# $(call l4_hold_session,MODE,CORNER,SDC,LOG): the block timed from its views alone
+l4_hold_session = cd $(L4_ROOT) && PLATFORM_DIR=$(LAYOUT_PLATFORM) VIEWS_DIR=$(L4_VIEWS) VIEW_MODE=$(1) \
+	VIEW_CORNER=$(2) VIEW_SDC=$(3) $(layout_shell) $(L4)/views_hold.tcl > $(4) 2>&1 || { tail -20 $(4); exit 1; }
+
+l4_hold_logs = $(foreach mode,$(L4_HOLD_MODES),$(foreach corner,$(L4_HOLD_CORNERS),\
+	--log $(mode) $(corner) $(L4_VIEWS_LOGS)/hold_$(mode)_$(corner).log))
+
+check-l4-view-hold: l4-views
+	@mkdir -p $(L4_VIEWS_LOGS)
+	@for mode in $(L4_HOLD_MODES); do for corner in $(L4_HOLD_CORNERS); do \
+		$(call l4_hold_session,$$mode,$$corner,$(L4_VIEWS)/mtr_$$mode.sdc,$(L4_VIEWS_LOGS)/hold_$${mode}_$${corner}.log); \
+	done; done
+	python3 scripts/check_views_hold.py $(l4_hold_logs) | tee $(L4_VIEWS_LOGS)/hold.txt
+
+check-l4-spare-list: l4-views
+	python3 scripts/check_spare_list.py --list $(L4_SPARE_LIST) --def $(L4_FINAL).def | tee $(L4_VIEWS_LOGS)/spare_list.txt
+
+# Each check must fail on a faulty view: release 1.0's five faults; the fast
+# functional constraints with 30 ps more hold uncertainty on clk; the spare
+# list with one row left out, and with one spare a site (0.054 um) east.
+check-l4-views-fault: l4-views
+	$(call l4_make,check-views-fault,$(L4_LAYOUT),-o $(L4_LAYOUT)/5_scan_stitch.odb)
+	@mkdir -p $(L4_VIEWS_FAULTS)
+	sed 's/^set_clock_uncertainty -hold 8.0000 clk$$/set_clock_uncertainty -hold 38.0000 clk/' $(L4_VIEWS)/mtr_func.sdc \
+		> $(L4_VIEWS_FAULTS)/late_hold.sdc
+	! cmp -s $(L4_VIEWS)/mtr_func.sdc $(L4_VIEWS_FAULTS)/late_hold.sdc
+	$(call l4_hold_session,func,ff,$(L4_VIEWS_FAULTS)/late_hold.sdc,$(L4_VIEWS_FAULTS)/late_hold_session.log)
+	! python3 scripts/check_views_hold.py --log func ff $(L4_VIEWS_FAULTS)/late_hold_session.log \
+		> $(L4_VIEWS_FAULTS)/late_hold.log
+	grep "^FAIL func ff: hold WNS -" $(L4_VIEWS_FAULTS)/late_hold.log
+	awk -F'\t' '!dropped && $$1 ~ /^spare_l2g1_/ { dropped = $$1; next } 1' $(L4_SPARE_LIST) > $(L4_VIEWS_FAULTS)/spare_dropped.tsv
+	! cmp -s $(L4_SPARE_LIST) $(L4_VIEWS_FAULTS)/spare_dropped.tsv
+	! python3 scripts/check_spare_list.py --list $(L4_VIEWS_FAULTS)/spare_dropped.tsv --def $(L4_FINAL).def \
+		> $(L4_VIEWS_FAULTS)/spare_dropped.log
+	grep "^FAIL every spare_\* component of the DEF is listed: 1 missing: spare_l2g1_" $(L4_VIEWS_FAULTS)/spare_dropped.log
+	awk -F'\t' -v OFS='\t' '!moved && $$1 ~ /^spare_s0_/ && $$2 !~ /^TIE/ { $$3 = sprintf("%.3f", $$3 + 0.054); moved = 1 } 1' \
+		$(L4_SPARE_LIST) > $(L4_VIEWS_FAULTS)/spare_moved.tsv
+	! cmp -s $(L4_SPARE_LIST) $(L4_VIEWS_FAULTS)/spare_moved.tsv
+	! python3 scripts/check_spare_list.py --list $(L4_VIEWS_FAULTS)/spare_moved.tsv --def $(L4_FINAL).def \
+		> $(L4_VIEWS_FAULTS)/spare_moved.log
+	grep "^FAIL cell, place, orientation, status and group .*: 1 differ: spare_s0_.* at " $(L4_VIEWS_FAULTS)/spare_moved.log
+	sed '0,/^\[WARNING STA-0106\]/s//&\n&/' $(L4_VIEWS_LOGS)/read_spef_mtr_ss_SS.log > $(L4_VIEWS_FAULTS)/extra_null.log
+	! cmp -s $(L4_VIEWS_LOGS)/read_spef_mtr_ss_SS.log $(L4_VIEWS_FAULTS)/extra_null.log
+	! ( $(call l4_open_outputs,$(L4_VIEWS_FAULTS)/extra_null.log) ) > $(L4_VIEWS_FAULTS)/extra_null.txt
+	grep "^FAIL .*extra_null.log: 201 STA-0106 warnings for 200 spare outputs" $(L4_VIEWS_FAULTS)/extra_null.txt
+	@echo "the derivative's view checks failed on all nine faulty inputs"
