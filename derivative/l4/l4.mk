@@ -383,3 +383,42 @@ check-l4-views-fault: l4-views
 	! ( $(call l4_open_outputs,$(L4_VIEWS_FAULTS)/extra_null.log) ) > $(L4_VIEWS_FAULTS)/extra_null.txt
 	grep "^FAIL .*extra_null.log: 201 STA-0106 warnings for 200 spare outputs" $(L4_VIEWS_FAULTS)/extra_null.txt
 	@echo "the derivative's view checks failed on all nine faulty inputs"
+
+# DRC WINDOWS
+# Sign-off's DRC deck reads 36 of the derivative's 117 windows in a draw set
+# by a seed. Besides sign-off's own draw, the draws of these seeds are run on
+# the final layout, each alone and in a folder of its own, and the windows
+# that each read are found from the window files it leaves: together they
+# read every window of the die (run l4-drc-cover).
+L4_DRC_SEEDS ?= 3 4 5
+L4_DRC_DRAWS := $(foreach seed,$(L4_DRC_SEEDS),$(BUILD)/signoff/l4-drc-seed$(seed)/report.json)
+L4_DRC_COVER := $(L4_DIR)/drc_cover
+
+.PHONY: l4-drc-draws l4-drc-cover check-l4-drc-cover-fault
+
+$(BUILD)/signoff/l4-drc-seed%/report.json: $(L4_FINAL).gds $(L4_FINAL).def
+	signoff run $(L4_CONFIG) --only drc --seed $* --out $(BUILD)/signoff/l4-drc-seed$* -j $(THREADS)
+
+l4-drc-draws: $(L4_DRC_DRAWS)
+
+# $(call l4_drc_windows,DRAW ARGUMENTS,TABLE): the windows of each draw, and those that none read
+l4_drc_windows = $(LAYOUT_PYTHON) scripts/drc_windows.py --gds $(L4_FINAL).gds $(1) --table $(2)
+
+l4-drc-cover: l4-drc-draws
+	@mkdir -p $(L4_DRC_COVER)
+	test -s $(BUILD)/signoff/mtr_l4/drc/violations.txt || { echo "FAIL no sign-off draw: make signoff-l4 first"; exit 1; }
+	$(call l4_drc_windows,--draw signoff $(BUILD)/signoff/mtr_l4/drc \
+		$(foreach seed,$(L4_DRC_SEEDS),--draw seed$(seed) $(BUILD)/signoff/l4-drc-seed$(seed)/drc),\
+		$(L4_DRC_COVER)/windows.tsv) | tee $(L4_DRC_COVER)/cover.txt
+
+# The window finder must fail on a draw whose window file lost its first
+# metal, so that no square's shapes all lie in it.
+check-l4-drc-cover-fault: $(BUILD)/signoff/l4-drc-seed3/report.json
+	@mkdir -p $(L4_DRC_COVER)/faults/drc
+	$(LAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		layout.delete_layer(layout.find_layer(19, 0)); layout.write(sys.argv[2])' \
+		$(BUILD)/signoff/l4-drc-seed3/drc/window0.gds $(L4_DRC_COVER)/faults/drc/window0.gds
+	! $(call l4_drc_windows,--draw faulty $(L4_DRC_COVER)/faults/drc,$(L4_DRC_COVER)/faults/windows.tsv) \
+		> $(L4_DRC_COVER)/faults/cover.txt
+	grep "^FAIL draw faulty: window0.gds matches 0 squares" $(L4_DRC_COVER)/faults/cover.txt
+	@echo "drc_windows failed on the window file without M1"
