@@ -148,7 +148,8 @@ SIGNOFF_FLAGS ?=
 # and the four-lane derivative are signed off one after the other, each with
 # the project's own checks on its netlist and GDS. Release 1.0's routed DEF must
 # come out as released, and the checks on routed layouts are each shown failing
-# on a faulty copy.
+# on a faulty copy. Release 1.0's hand-off views and the derivative's are built
+# and checked, each check failing once on a faulty view.
 signoff: signoff-mtr check-release-def signoff-eco1 eco1-checks signoff-1g 1g-checks 1g-crossings \
 	signoff-l4 l4-checks l4-crossings check-l4-spares routed-checks
 
