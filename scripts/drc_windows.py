@@ -12,14 +12,18 @@ the cells' layers, flattened) are also in the file. A square beside the true
 one reaches past the file's margin and holds shapes that the file lacks.
 
 A file that matches no square, or more than one, is an error: the draw's
-windows are then not known, and the script exits 1.
+windows are then not known, and the script exits 1. So is a draw whose
+report (report.json beside its drc folder) does not give the drc check as
+passed.
 
 Run with KLayout's Python module ($PYTHON_EXE):
   drc_windows.py --gds GDS --top mtr --draw NAME DRC_FOLDER [--draw ...] [--table OUT.tsv]
 """
 import argparse
 import glob
+import json
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -45,35 +49,56 @@ def drawn_layers(layout):
             if (info := layout.get_info(index)).datatype == DRAWN}
 
 
-def window_square(full, full_layers, grid, path, top):
+def square_shapes(full, full_layers, grid, top):
+    """{square: {layer: (region, bbox)}}: the full GDS's drawn shapes that touch each square."""
+    top_cell = full.cell(top)
+    shapes = {}
+    for square, box in grid.items():
+        box = box.to_itype(full.dbu)
+        shapes[square] = {}
+        for key, index in full_layers.items():
+            region = db.Region(top_cell.begin_shapes_rec_touching(index, box))
+            if not region.is_empty():
+                shapes[square][key] = (region, region.bbox())
+    return shapes
+
+
+def window_square(shapes, path, top):
     """The squares whose full-GDS shapes all lie in the window file at PATH."""
     part = db.Layout()
     part.read(path)
     cell = part.cell(top) or part.top_cell()
-    part_layers = drawn_layers(part)
-    regions = {key: db.Region(cell.begin_shapes_rec(index)) for key, index in part_layers.items()}
-    # try the squares near the file's own vias first; every square is tried
-    vias = db.Region()
-    for key, region in regions.items():
-        if key[0] in (21, 25, 35):
-            vias += region
-    centre = vias.bbox().to_dtype(part.dbu).center() if not vias.is_empty() else cell.dbbox().center()
-    order = sorted(grid, key=lambda square: grid[square].center().distance(centre))
-    top_cell = full.cell(top)
+    regions = {key: db.Region(cell.begin_shapes_rec(index)) for key, index in drawn_layers(part).items()}
+    boxes = {key: region.bbox() for key, region in regions.items()}
     found = []
-    for square in order:
-        box = grid[square].to_itype(full.dbu)
-        matched = True
-        for key, index in full_layers.items():
-            region = db.Region(top_cell.begin_shapes_rec_touching(index, box))
-            if region.is_empty():
-                continue
-            if key not in regions or not (region - regions[key]).is_empty():
-                matched = False
-                break
-        if matched:
+    for square, layers in shapes.items():
+        # a cheap test on the extents first, then shape by shape
+        if all(key in boxes and boxes[key].contains(bbox.p1) and boxes[key].contains(bbox.p2)
+               for key, (_, bbox) in layers.items()) \
+                and all((region - regions[key]).is_empty() for key, (region, _) in layers.items()):
             found.append(square)
     return found
+
+
+SHAPES = {}
+
+
+def draw_verdict(folder):
+    """The drc check's status in the report beside the draw's drc folder, with its marker counts."""
+    path = os.path.join(os.path.dirname(os.path.abspath(folder)), "report.json")
+    try:
+        check = json.load(open(path))["checks"]["drc"]
+    except (OSError, KeyError, ValueError) as error:
+        return f"unread ({path}: {error})"
+    figures = check.get("figures", {})
+    counts = ", ".join(f"{name} {figure.get('value')}" for name, figure in sorted(figures.items()))
+    return f"{check.get('status')} ({counts})"
+
+
+def place_file(job):
+    """(path, squares) for one window file, in a worker that shares SHAPES with its parent."""
+    path, top = job
+    return path, window_square(SHAPES, path, top)
 
 
 def main():
@@ -82,6 +107,7 @@ def main():
     parser.add_argument("--top", default="mtr")
     parser.add_argument("--draw", nargs=2, action="append", metavar=("NAME", "DRC_FOLDER"), required=True)
     parser.add_argument("--table", help="write draw, window file, column and line as TSV")
+    parser.add_argument("--jobs", type=int, default=1, help="window files read side by side")
     args = parser.parse_args()
 
     full = db.Layout()
@@ -90,20 +116,27 @@ def main():
     if top is None:
         sys.exit(f"FAIL {args.gds} has no cell {args.top}")
     columns, lines, grid = squares(top.dbbox())
-    full_layers = drawn_layers(full)
+    SHAPES.update(square_shapes(full, drawn_layers(full), grid, args.top))
     print(f"die {top.dbbox().width():.3f} x {top.dbbox().height():.3f} um: {columns} x {lines} = {len(grid)} windows")
+
+    folders = {}
+    for name, folder in args.draw:
+        folders[name] = sorted(glob.glob(os.path.join(folder, "window*.gds")),
+                               key=lambda path: int(re.search(r"window(\d+)\.gds$", path).group(1)))
+    jobs = [(path, args.top) for files in folders.values() for path in files]
+    with multiprocessing.get_context("fork").Pool(max(1, args.jobs)) as pool:
+        placed = dict(pool.map(place_file, jobs, chunksize=1))
 
     read, rows, errors = {}, [], 0
     for name, folder in args.draw:
-        files = sorted(glob.glob(os.path.join(folder, "window*.gds")),
-                       key=lambda path: int(re.search(r"window(\d+)\.gds$", path).group(1)))
+        files = folders[name]
         if not files:
             print(f"FAIL draw {name}: no window files in {folder}")
             errors += 1
             continue
         mine = []
         for path in files:
-            found = window_square(full, full_layers, grid, path, args.top)
+            found = placed[path]
             if len(found) != 1:
                 print(f"FAIL draw {name}: {os.path.basename(path)} matches {len(found)} squares {found}")
                 errors += 1
@@ -111,7 +144,11 @@ def main():
             mine.append(found[0])
             rows.append((name, os.path.basename(path), *found[0]))
         read[name] = mine
-        print(f"draw {name}: {len(files)} files, {len(set(mine))} windows: "
+        verdict = draw_verdict(folder)
+        if not verdict.startswith("pass"):
+            print(f"FAIL draw {name}: drc {verdict}")
+            errors += 1
+        print(f"draw {name}: drc {verdict}, {len(files)} files, {len(set(mine))} windows: "
               + " ".join(f"c{i}l{j}" for i, j in sorted(mine)))
 
     union = set().union(*(set(windows) for windows in read.values())) if read else set()

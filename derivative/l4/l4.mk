@@ -402,7 +402,7 @@ $(BUILD)/signoff/l4-drc-seed%/report.json: $(L4_FINAL).gds $(L4_FINAL).def
 l4-drc-draws: $(L4_DRC_DRAWS)
 
 # $(call l4_drc_windows,DRAW ARGUMENTS,TABLE): the windows of each draw, and those that none read
-l4_drc_windows = $(LAYOUT_PYTHON) scripts/drc_windows.py --gds $(L4_FINAL).gds $(1) --table $(2)
+l4_drc_windows = $(LAYOUT_PYTHON) scripts/drc_windows.py --jobs $(THREADS) --gds $(L4_FINAL).gds $(1) --table $(2)
 
 l4-drc-cover: l4-drc-draws
 	@mkdir -p $(L4_DRC_COVER)
