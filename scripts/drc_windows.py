@@ -83,6 +83,30 @@ def window_square(shapes, path, top):
 SHAPES = {}
 
 
+def signal_points(def_file, grid, scale_hint=1000):
+    """{square: n}: the route points of the DEF's signal nets (its NETS section, not SPECIALNETS) in each square."""
+    text = open(def_file).read()
+    units = re.search(r"^UNITS DISTANCE MICRONS (\d+) ;", text, re.M)
+    scale = int(units.group(1)) if units else scale_hint
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", text, re.M | re.S)
+    if not nets:
+        sys.exit(f"FAIL {def_file}: no NETS section")
+    counts = dict.fromkeys(grid, 0)
+    boxes = list(grid.items())
+    last = (0, 0)
+    for x, y in re.findall(r"\( (-?\d+|\*) (-?\d+|\*)(?: -?\d+)? \)", nets.group(1)):
+        if x == "*" and y == "*":
+            continue
+        point = (last[0] if x == "*" else int(x), last[1] if y == "*" else int(y))
+        last = point
+        at = db.DPoint(point[0] / scale, point[1] / scale)
+        for square, box in boxes:
+            if box.contains(at):
+                counts[square] += 1
+                break
+    return counts
+
+
 def draw_verdict(folder):
     """The drc check's status in the report beside the draw's drc folder, with its marker counts."""
     path = os.path.join(os.path.dirname(os.path.abspath(folder)), "report.json")
@@ -108,6 +132,7 @@ def main():
     parser.add_argument("--draw", nargs=2, action="append", metavar=("NAME", "DRC_FOLDER"), required=True)
     parser.add_argument("--table", help="write draw, window file, column and line as TSV")
     parser.add_argument("--jobs", type=int, default=1, help="window files read side by side")
+    parser.add_argument("--def", dest="def_file", help="also give the signal nets' route points in each window")
     args = parser.parse_args()
 
     full = db.Layout()
@@ -159,6 +184,16 @@ def main():
     print("draws per window, line 0 at the bottom:")
     for j in reversed(range(lines)):
         print(f"  l{j} " + " ".join(f"{counts[(i, j)]:2d}" for i in range(columns)))
+    if args.def_file:
+        points = signal_points(args.def_file, grid)
+        print("signal route points per window (thousands), line 0 at the bottom:")
+        for j in reversed(range(lines)):
+            print(f"  l{j} " + " ".join(f"{points[(i, j)] / 1000:4.1f}" for i in range(columns)))
+        drawn = sorted((points[square], counts[square]) for square in grid)
+        for name, part in (("never read", [p for p, c in drawn if c == 0]), ("read", [p for p, c in drawn if c > 0])):
+            if part:
+                print(f"{name}: {len(part)} windows, median {sorted(part)[len(part) // 2]} route points, "
+                      f"range {part[0]} to {part[-1]}")
     if args.table:
         with open(args.table, "w") as out:
             out.write("draw\tfile\tcolumn\tline\n")

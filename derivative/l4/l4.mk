@@ -389,7 +389,8 @@ check-l4-views-fault: l4-views
 # by a seed. Besides sign-off's own draw, the draws of these seeds are run on
 # the final layout, each alone and in a folder of its own, and the windows
 # that each read are found from the window files it leaves: together they
-# read every window of the die (run l4-drc-cover).
+# read every window of the die, or the windows that none read are listed
+# beside the signal wires that each window holds (run l4-drc-cover).
 L4_DRC_SEEDS ?= 3 4 5
 L4_DRC_DRAWS := $(foreach seed,$(L4_DRC_SEEDS),$(BUILD)/signoff/l4-drc-seed$(seed)/report.json)
 L4_DRC_COVER := $(L4_DIR)/drc_cover
@@ -407,7 +408,7 @@ l4_drc_windows = $(LAYOUT_PYTHON) scripts/drc_windows.py --jobs $(THREADS) --gds
 l4-drc-cover: l4-drc-draws
 	@mkdir -p $(L4_DRC_COVER)
 	test -s $(BUILD)/signoff/mtr_l4/drc/violations.txt || { echo "FAIL no sign-off draw: make signoff-l4 first"; exit 1; }
-	$(call l4_drc_windows,--draw signoff $(BUILD)/signoff/mtr_l4/drc \
+	$(call l4_drc_windows,--def $(L4_FINAL).def --draw signoff $(BUILD)/signoff/mtr_l4/drc \
 		$(foreach seed,$(L4_DRC_SEEDS),--draw seed$(seed) $(BUILD)/signoff/l4-drc-seed$(seed)/drc),\
 		$(L4_DRC_COVER)/windows.tsv) | tee $(L4_DRC_COVER)/cover.txt
 
