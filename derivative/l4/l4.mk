@@ -413,7 +413,8 @@ l4-drc-cover: l4-drc-draws
 		$(L4_DRC_COVER)/windows.tsv) | tee $(L4_DRC_COVER)/cover.txt
 
 # The window finder must fail on a draw whose window file lost its first
-# metal, so that no square's shapes all lie in it.
+# metal, so that no square's shapes all lie in it, and whose folder holds no
+# report to give the draw's verdict.
 check-l4-drc-cover-fault: $(BUILD)/signoff/l4-drc-seed3/report.json
 	@mkdir -p $(L4_DRC_COVER)/faults/drc
 	$(LAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
@@ -422,4 +423,5 @@ check-l4-drc-cover-fault: $(BUILD)/signoff/l4-drc-seed3/report.json
 	! $(call l4_drc_windows,--draw faulty $(L4_DRC_COVER)/faults/drc,$(L4_DRC_COVER)/faults/windows.tsv) \
 		> $(L4_DRC_COVER)/faults/cover.txt
 	grep "^FAIL draw faulty: window0.gds matches 0 squares" $(L4_DRC_COVER)/faults/cover.txt
-	@echo "drc_windows failed on the window file without M1"
+	grep "^FAIL draw faulty: drc unread" $(L4_DRC_COVER)/faults/cover.txt
+	@echo "drc_windows failed on the window file without M1 and on the draw without a report"
