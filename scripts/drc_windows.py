@@ -196,6 +196,9 @@ def main():
                       f"range {part[0]} to {part[-1]}")
     if args.table:
         with open(args.table, "w") as out:
+            out.write(f"# Windows read by each DRC draw on {args.gds}, written by scripts/drc_windows.py.\n"
+                      "# column 0 is at the west and line 0 at the south of a grid of "
+                      f"{columns} x {lines} windows.\n")
             out.write("draw\tfile\tcolumn\tline\n")
             out.writelines(f"{name}\t{file}\t{i}\t{j}\n" for name, file, i, j in rows)
     if errors:
