@@ -222,3 +222,12 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0 in each draw
      - as l4-1
+   * - `release-1.3 <release-1.3.rst>`_
+     - 93bc0c8, clean checkout
+     - Release 1.3: ``make signoff`` with all four configurations, then ``mtr_l4`` with ``--release``, then the derivative's views and their checks; SIGNOFF PASS with nothing open
+     - +63.2
+     - 0.0
+     - +11.1 (FF)
+     - 0
+     - 0
+     - 4,011.3 cells, 63.0% routed
