@@ -160,25 +160,25 @@ Rows D1 to D5 come from that review.
      - A spare flip-flop inserted before the scan swap is swapped and stitched into a chain. One kept out of the chains fails our check that every scan flop is in a chain, one with a tied clock fails the constraints check, and a plain flop on ``clk`` breaks full scan. Spare placement and the test-enable tree cannot be expressed in settings, yet the plan ran the derivative on settings alone. An ``[[allow]]`` entry for ``spare_*`` fails if the structure check reports nothing on them.
      - medium
      - Spares are combinational only, inserted after the scan swap and fixed before global placement by a stage of the derivative's own between the frozen stages, and the test-enable tree is built in the same way after the scan stitch. ``[[allow]]`` lists only what the structure check reports on them. The integration notes give their count, mix and places. An ECO that needs a register is a base-layer change.
-     - the spare-cell check on the placed and final layouts (``make check-l4-spares-place`` in CI, ``make check-l4-spares``), shown failing by ``make check-l4-spares-fault``, and the structure, equivalence and scan-shift results of ``mtr_l4``
+     - the spare-cell check on the placed and final layouts (``make check-l4-spares-place`` in CI, ``make check-l4-spares``), shown failing by ``make check-l4-spares-fault``, and the structure, equivalence and scan-shift results of ``mtr_l4``, all in run release-1.3, with the spare list of the hand-off views checked against the DEF there
    * - D2
      - The draft limits had no goal on ``die_area_um2``, and the plan put the outline in the derivative's own configuration, which the team that must meet it can edit. Release 1.0's outline was locked at RTL freeze.
      - medium
-     - Open. The derivative's first synthesis (run l4-trial) sized the outline at 52%, and it stands in ``derivative/l4/settings.tcl`` (die 125.064 x 85.320 um). It is to be added to the locked limits as a goal on ``die_area_um2`` before closure starts, and is not there yet.
-     - the floorplan check at 52% (``make l4-place``, in CI), and the die-area goal in the locked limits at release 1.3
+     - Closed. The derivative's first synthesis (run l4-trial) sized the outline at 52%, and it stands in ``derivative/l4/settings.tcl`` (die 125.064 x 85.320 um). The locked limits now hold it as a goal on ``die_area_um2``, 10,660 to 10,671 um2, taken into the project in a commit of its own before closure.
+     - the floorplan check at 52% (``make l4-place``, in CI), and the die-area goal in sign-off's goals group, 3 of 3 in run release-1.3 (10,670.5 um2)
    * - D3
      - The derivative is judged by the locked bench with a patch that sets its lane count, written in the derivative's folder by the team whose design it checks. Release 1.2's bench was locked before its work started.
      - medium
-     - Open. The bench patch changes ``LANES`` from 5 to 4 and nothing else, and it landed in a commit of its own. It is to be locked beside the bench, with the outline, before closure starts, and is not locked yet.
-     - the lock check of every configuration once the patch is locked
+     - Closed. The bench patch changes ``LANES`` from 5 to 4 and nothing else, and it landed in a commit of its own. It is now locked beside the bench, unchanged, with the outline.
+     - the lock check of all four configurations, in CI and in run release-1.3
    * - D4
      - CI takes about 24 minutes, and the derivative adds its bench, coverage, mutants, synthesis, placement, early sign-off and equivalence, about 28 to 30 minutes by the speed grade's rate (an estimate).
      - medium-low
      - CI builds every level through placement, with its bench, early sign-off and equivalence there. ``make signoff`` rebuilds the whole layouts of the releases already signed off, with the checks that need them, and the aim is to stay near 30 minutes. The derivative's coverage and mutants run in its sign-off.
-     - the CI time measured on a clean clone, given in the README
+     - the CI time measured on a clean clone of the release commit in run release-1.3, given in the README
    * - D5
      - The draft said "planned about 20,000 logic cells" beside ``cells = 40000``, while sign-off allows 1.5 times ``cells``, so the comment gave no rule from which the ceiling follows.
      - minor
      - The comment says that the ceiling is twice the four-lane plan of about 20,000 logic cells, the rule used for release 1.0's limits.
-     - the locked limits
+     - the locked limits, held by the lock check of run release-1.3
 

@@ -1,14 +1,175 @@
 Barrhead-MTR integration notes
 ==============================
 
-Each copy of Barrhead-MTR meters five 400G ports, and the chip places 26 copies for its 128 ports.
-A copy is a hard block on the stack cut to M7, 139.428 x 93.960 um, with all signal pins on its south edge, facing the match stages of its five ports.
+The chip places 32 copies of Barrhead-MTR's four-lane derivative (release 1.3) for its 128 ports, each copy beside the match stage of four 400G ports.
+A copy is a hard block on the stack cut to M7, 125.064 x 85.320 um, with all signal pins on its south edge, facing the match stages of its four ports.
+The next section, "Release 1.3: the four-lane derivative", gives that copy: its views, pins, power, spare cells and hold, with figures from run release-1.3.
 The ports and registers are specified in the interface note.
-Figures below come from the released layout (release 1.0, run release-1.0) and from the views built from it in that run; the layout is the same as that of run signoff-3.
-Release 1.2 runs the same block at 1 GHz in the same outline and pins, and the section "Release 1.2: speed grade at 1 GHz" gives where it differs.
+
+Releases 1.0 to 1.2 have five lanes, 139.428 x 93.960 um a copy, and 26 copies of them would cover the 128 ports with two lanes of the last one unused ("Lane count").
+The sections after the derivative's, from "Views of release 1.0" on, give release 1.0's block, with figures from the released layout (release 1.0, run release-1.0) and from the views built from it in that run; the layout is the same as that of run signoff-3.
+What they say of clocks, port budgets, resets, the time base, the idle-cycle rule, the stack and scan holds for the four-lane copy too, except where the derivative's section says otherwise.
+Release 1.2 runs the five-lane block at 1 GHz in the same outline and pins, and the section "Release 1.2: speed grade at 1 GHz" gives where it differs.
+
+Release 1.3: the four-lane derivative
+-------------------------------------
+
+Release 1.3 (level ``mtr_l4``) is release 1.1's function with four lanes, laid out in an outline of its own (plan, "Release 1.3: the four-lane derivative").
+The chip places 32 copies, each beside the match stage of four 400G ports, so every lane is fed and the tie-off rule of "Lane count" does not apply.
+Clocks, port budgets, resets, the time base, the idle-cycle rule, the stack and scan shift are as given below for release 1.0, with the chain order of the derivative's routed netlist.
+Its eight scan chains hold 684 flops each (5,472 in all), and chains 3 and 4 pass from the ``clk`` tree to the ``axi_clk`` tree through a lockup latch each, two in all.
+Figures in this section come from run release-1.3 and the views built in it, unless a row names another run.
+
+Area
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Four-lane copies (release 1.3)
+     - Five-lane copies (releases 1.0 to 1.2)
+   * - Outline of a copy
+     - 125.064 x 85.320 um
+     - 139.428 x 93.960 um
+   * - Area of a copy
+     - 10,670.5 um2
+     - 13,101 um2
+   * - Copies for 128 ports
+     - 32
+     - 26, two lanes of the last unused
+   * - Total area
+     - 341,456 um2
+     - 340,626 um2
 
 Views
------
+~~~~~
+
+``make l4-views`` builds the derivative's views from its final layout into ``build/l4/views``, and ``make check-l4-views`` checks them.
+The set is that of "Views of release 1.0", written by the same stages, with two files more.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 72
+
+   * - File
+     - Contents
+   * - ``mtr.gds``
+     - The GDS that sign-off read, with the eight register files as empty cells named ``fakeregfile_128x64``.
+   * - ``mtr.lef``
+     - Abstract: the outline, the 265 signal pins with their layers, VDD and VSS on the M7 straps, and obstructions over the whole block on M1 to M7.
+   * - ``mtr_ss.lib``, ``mtr_tt.lib``, ``mtr_ff.lib``
+     - Timing models of the functional mode, each written with only its own corner loaded and from constraints without a driving cell on the ports.
+   * - ``mtr.v``, ``mtr_physical.v``
+     - The routed netlist, without and with fillers, taps and supplies.
+   * - ``mtr_ss.spef``, ``mtr_tt.spef``, ``mtr_ff.spef``
+     - Parasitics of the routed block; the three files carry the same wires.
+   * - ``mtr_func.sdc``, ``mtr_shift.sdc``
+     - Standalone constraints of each mode, with the clock latencies resolved to numbers.
+   * - ``mtr.def``
+     - The routed DEF that sign-off read: every cell, spare and tie cell, wire and via. A metal-only ECO starts from it.
+   * - ``mtr_spares.tsv``
+     - The 260 spare and tie cells, written from the final database (see "Spare cells").
+
+The checks are release 1.0's, run on these views: the LEF's pins against the layout (name, side, layer and position), the ports and directions of every view, each view read in a fresh session of the router shell, and a top that holds the block once as its model and once as the routed netlist with its parasitics, timed at SS and FF.
+No arc of the models differs from flat timing by more than 1.02 ps (the fall delay to ``scan_out[0]`` at SS), against a limit of 5 ps.
+Two checks are the derivative's own: hold inside the block timed from the views alone ("Hold"), and the spare list against the DEF's ``spare_*`` instances (cell, place, orientation, status and group of each).
+Each check is shown failing once on a faulty view: a pin moved 0.24 um, an output turned into an input, a port that the netlist lacks, a net that the SPEF names otherwise, a setup arc 10 ps late, constraints with 30 ps more hold uncertainty, a spare list with one row left out and one with a spare a site east, and a SPEF read with one warning more than the spares explain.
+
+The spare cells' outputs are open, so their 200 output pins have no net.
+When the SPEF read check looks for the loads of drivers without parasitics, the timer warns once for each of those pins (STA-0106, "NULL stands for nothing").
+The derivative's SPEF reads allow that warning and print each one as a note, and a further check holds their number to one for each spare output; any other warning still fails the read.
+
+Pins
+~~~~
+
+From the released LEF: 265 signal pins on the south edge (y = 0), 133 on M5 (24 nm wide, 84 nm deep) and 132 on M7 (32 nm wide, 70 nm deep), alternately, in the lane-major order of "Pins": lanes 0 and 1, the shared group, then lanes 2 and 3.
+Within a group the pins alternate 0.244 and 0.332 um apart (0.288 um on average), each on a track of its layer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - First pin, x
+     - Last pin, x
+   * - Lane 0
+     - 27
+     - ``req_valid[0]``, 12.780 um
+     - ``res_color[1]``, 20.268 um
+   * - Lane 1
+     - 27
+     - ``req_valid[1]``, 32.272 um
+     - ``res_color[3]``, 39.760 um
+   * - Shared
+     - 157
+     - ``clk``, 40.092 um
+     - ``scan_out[7]``, 85.020 um
+   * - Lane 2
+     - 27
+     - ``req_valid[2]``, 85.264 um
+     - ``res_color[5]``, 92.752 um
+   * - Lane 3
+     - 27
+     - ``req_valid[3]``, 104.796 um
+     - ``res_color[7]``, 112.284 um
+
+``clk`` is at x = 40.092 um and ``axi_clk`` at x = 45.276 um, both on M5, with ``rst_n`` and ``axi_rst_n`` beside them on M7 at 40.336 and 45.520 um.
+The positions are those of the floorplan of run l4-trial, and the exact shapes are in the LEF.
+
+Power
+~~~~~
+
+The limits are those of release 1.0, a budget of 40 mW for the block and 21 mV of static drop on each rail, with each register file at its stated 1.5 mW.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Power of the bench's workload run at TT (four updates per cycle)
+     - 21.25 mW, of which 12.01 mW in the eight register files
+   * - Static drop, worst on VDD and on VSS
+     - 7.98 mV (1.14%) on VDD and 9.48 mV (1.35%) on VSS, each at a clock leaf buffer
+
+The feed points come from the same assumed bump map as release 1.0's, laid over the derivative's die, so the drop is an estimate until chip integration confirms the map and the register files' power.
+
+Spare cells
+~~~~~~~~~~~
+
+The derivative carries combinational spare cells for a metal-only ECO on the chip's copies.
+They are named ``spare_*``, fixed in place, with their inputs on tie cells and their outputs open.
+There are no spare flip-flops, so a change that needs a register changes the base layers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Value
+   * - Count
+     - 200 spare cells and 60 tie cells (``TIELOx1``) for their inputs, about 1% of the 20,027 logic cells at synthesis
+   * - Mix
+     - 40 INVx2, 40 NAND2x1, 40 NOR2x1, 20 BUFx2, 20 AOI21x1, 20 OAI21x1 and 20 AOI22x1, all LVT
+   * - Places
+     - 20 groups of ten spares and three tie cells: four groups up each of the four lane columns (``l0g0`` to ``l3g3``), and four across the shared area at the middle of the south edge (``s0`` to ``s3``, x = 44.5 to 80.5 um, y = 2.4 to 14.4 um); 40 spares in each lane column and 40 in the shared area
+
+``mtr_spares.tsv`` gives each spare and tie cell with its name, cell, placement point in um (the lower left corner of the placed cell, as in the DEF), orientation, status (all FIXED), group and area (``lane 0`` to ``lane 3`` or ``shared``).
+A metal-only ECO uses it to choose cells: spares of the kinds that the change needs, in the group nearest the logic it changes.
+In the routed DEF the change then takes each chosen spare's inputs off its group's tie nets (``spare_<group>_tie_<n>_out``), joins its inputs and its open output to the logic's nets, and routes them, leaving every cell where it stands, so that only metal and via layers change.
+A tie net of the group can hold an unused input of a changed gate low.
+The edited layout is then signed off again, with its spare list and the spare-cell check run on it.
+
+Hold
+~~~~
+
+The derivative repairs hold to 10 ps at every corner, as release 1.2 does.
+Timed from the views alone (the routed netlist, the SPEF and the standalone constraints of each mode, one corner a session), hold inside the block has 12.0 ps of slack at FF in both modes, 18.9 ps at TT and 29.0 ps at SS.
+In the session that writes the FF model, whose constraints leave out the ports' driving cells as for release 1.0's figure, it is 10.4 ps; sign-off gives 11.1 ps.
+That is all the margin the block leaves for the top.
+As for the other releases, the top should time at least one copy flat, with the routed netlist and its parasitics, before it trusts the models for hold.
+
+Views of release 1.0
+--------------------
 
 ``make views`` builds the views of the routed block into ``build/views``, and ``make check-views`` checks them.
 
@@ -235,7 +396,7 @@ Release 1.2: speed grade at 1 GHz
 
 Release 1.2 is release 1.1's function laid out again for a faster ``clk`` (plan, "Release 1.2: speed grade at 1 GHz").
 Its ports, pins, pin order, outline and power grid are those of release 1.0, so it takes the same place in the chip floorplan, and the pins, stack, resets, time base and idle-cycle rule in these notes hold for it.
-``make 1g-views`` builds its views, the same set as in "Views", into ``build/1g/views``.
+``make 1g-views`` builds its views, the same set as in "Views of release 1.0", into ``build/1g/views``.
 
 .. list-table::
    :header-rows: 1
@@ -272,84 +433,4 @@ The drop rests on the assumed bump map and on 1.875 mW for each register file, s
 
 Hold inside the block has 8.4 ps of slack at FF with the views' constraints (9.1 ps in sign-off, run release-1.2), and that is all the margin the block leaves for the top. The grade repairs hold to 10 ps where release 1.0 repaired it to 5 ps, so that this margin is not smaller than release 1.0's.
 As for release 1.0, the top should time at least one copy flat, with the routed netlist and its parasitics, before it trusts the models for hold.
-
-Release 1.3: the four-lane derivative
--------------------------------------
-
-Release 1.3 (level ``mtr_l4``) is release 1.1's function with four lanes, laid out in an outline of its own (plan, "Release 1.3: the four-lane derivative").
-The chip places 32 copies, each beside the match stage of four 400G ports, so every lane is fed and the tie-off rule of "Lane count" does not apply.
-Clocks, port budgets, resets, the time base, the idle-cycle rule, the stack and scan shift are as given above for release 1.0, with the chain order of the derivative's routed netlist.
-Its hand-off views, the same set as in "Views", come with release 1.3 and are not built yet.
-
-Area
-~~~~
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Four-lane copies (release 1.3)
-     - Five-lane copies (releases 1.0 to 1.2)
-   * - Outline of a copy
-     - 125.064 x 85.320 um
-     - 139.428 x 93.960 um
-   * - Area of a copy
-     - 10,670.5 um2
-     - 13,101 um2
-   * - Copies for 128 ports
-     - 32
-     - 26, two lanes of the last unused
-   * - Total area
-     - 341,456 um2
-     - 340,626 um2
-
-Pins
-~~~~
-
-A copy has 265 signal pins on its south edge, M5 and M7 alternately, at a pitch of 0.288 um within each group (each pin snapped to a track of its layer), in the lane-major order of "Pins": lanes 0 and 1, the shared group, then lanes 2 and 3.
-In the floorplan of run l4-trial they run from x = 12.780 um (``req_valid[0]``) to x = 112.284 um (``res_color[7]``), with ``clk`` at x = 40.092 um and ``axi_clk`` at x = 45.276 um, both on M5.
-The exact positions are in the block's LEF.
-
-Power
-~~~~~
-
-The limits are those of release 1.0, a budget of 40 mW for the block and 21 mV of static drop on each rail, with each register file at its stated 1.5 mW.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value
-   * - Power of the bench's workload run at TT (four updates per cycle)
-     - 21.25 mW, of which 12.01 mW in the eight register files (run l4-1)
-   * - Static drop, worst on VDD and on VSS
-     - 7.98 mV (1.14%) on VDD and 9.48 mV (1.35%) on VSS, each at a clock leaf buffer (run l4-1)
-
-The feed points come from the same assumed bump map as release 1.0's, laid over the derivative's die, so the drop is an estimate until chip integration confirms the map and the register files' power.
-
-Spare cells
-~~~~~~~~~~~
-
-The derivative carries combinational spare cells for a metal-only ECO on the chip's copies.
-They are named ``spare_*``, fixed in place, with their inputs on tie cells and their outputs open.
-There are no spare flip-flops, so a change that needs a register changes the base layers.
-
-.. list-table::
-   :header-rows: 1
-
-   * - Figure
-     - Value (run l4-1)
-   * - Count
-     - 200 spare cells and 60 tie cells for their inputs, about 1% of the 20,027 logic cells at synthesis
-   * - Mix
-     - 40 INVx2, 40 NAND2x1, 40 NOR2x1, 20 BUFx2, 20 AOI21x1, 20 OAI21x1 and 20 AOI22x1, all LVT
-   * - Places
-     - 20 groups of ten spares and three tie cells: four groups up each of the four lane columns, and four across the shared area at the middle of the south edge (x = 44.5 to 80.5 um, y = 2.4 to 14.4 um); 40 spares in each lane column and 40 in the shared area
-
-Hold
-~~~~
-
-The derivative repairs hold to 10 ps at every corner, as release 1.2 does.
-Hold inside the block has 11.1 ps of slack at FF in sign-off (run l4-1), and that is all the margin the block leaves for the top.
-As for the other releases, the top should time at least one copy flat, with the routed netlist and its parasitics, before it trusts the models for hold.
 

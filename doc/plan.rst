@@ -871,7 +871,12 @@ Sign-off of release 1.3
 ``signoff/mtr_l4.toml`` includes the locked limits (release 1.0's clocks and port budgets, 1.5 mW for each register file, a ceiling of 40,000 cells, at least four updates per cycle and at most ten cycles of latency) and the derivative's sources file.
 It has no ``[frozen]`` table, because the whole layout is new.
 
-Before closure starts, the outline is added to the locked limits as a goal on ``die_area_um2``, as release 1.0's was at RTL freeze, and the bench patch is locked beside the bench.
-Neither has been done yet.
+Before closure started, the outline was added to the locked limits as a goal on ``die_area_um2`` (10,660 to 10,671 um2), as release 1.0's was at RTL freeze, and the bench patch was locked beside the bench, unchanged.
 ``make signoff`` signs off all four configurations, and for the derivative also runs our checks on its layout: floorplan at 52%, clock trees, GDS stack, feed points, scan shift, four-state reset, SLVT share, the spare cells, and the crossings at the bridge with no negative slack.
-Release 1.3 is the derivative's layout once ``mtr_l4`` gives SIGNOFF PASS with ``--release`` from a clean checkout, with its hand-off views built from that layout.
+It also builds the derivative's hand-off views (``make l4-views``: release 1.0's set with the routed DEF and a list of the spare and tie cells) and checks them (``make check-l4-views``: release 1.0's view checks, hold timed from the views alone, and the spare list against the DEF, each check failing once on a faulty view).
+Release 1.3 is the derivative's layout once ``mtr_l4`` gives SIGNOFF PASS with ``--release`` from a clean checkout, with its hand-off views built from that layout (run release-1.3).
+
+Sign-off's DRC deck reads 36 of the derivative's 117 windows in each draw, and favours windows with more signal wires.
+The derivative goes into the chip 32 times, so further draws with other seeds are run on the final layout until the draws together have read every window, or the windows that none reached are written down with the reason (run l4-drc-cover, ``make l4-drc-cover``).
+
+The rows of the design review on this section are covered as follows: D1 by the spare-cell checks, the structure, equivalence and scan-shift results and the spare list's check in run release-1.3; D2 by the die-area goal, 3 of 3 goals in run release-1.3; D3 by the lock check of all four configurations in CI and in run release-1.3; D4 by the CI time on a clean clone of the release commit, given in run release-1.3 and the README; D5 by the locked limits, which the lock check holds in run release-1.3.
