@@ -231,3 +231,12 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0
      - 4,011.3 cells, 63.0% routed
+   * - `l4-drc-cover <l4-drc-cover.rst>`_
+     - 93bc0c8 (layout), 50b0655 (window script)
+     - DRC alone on further seeds of the derivative's layout, and the windows that each draw read, seeds 3 to 65 with sign-off's draw read 107 of the 117 windows, the ten unread listed
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in each draw
+     - as release-1.3

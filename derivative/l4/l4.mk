@@ -388,10 +388,11 @@ check-l4-views-fault: l4-views
 # Sign-off's DRC deck reads 36 of the derivative's 117 windows in a draw set
 # by a seed. Besides sign-off's own draw, the draws of these seeds are run on
 # the final layout, each alone and in a folder of its own, and the windows
-# that each read are found from the window files it leaves: together they
-# read every window of the die, or the windows that none read are listed
-# beside the signal wires that each window holds (run l4-drc-cover).
-L4_DRC_SEEDS ?= 3 4 5
+# that each read are found from the window files it leaves. Together the 63
+# seeded draws and sign-off's read 107 of the 117 windows; the ten that none
+# read hold almost no signal wires, and are listed with the route points of
+# every window (run l4-drc-cover).
+L4_DRC_SEEDS ?= $(shell seq 3 65)
 L4_DRC_DRAWS := $(foreach seed,$(L4_DRC_SEEDS),$(BUILD)/signoff/l4-drc-seed$(seed)/report.json)
 L4_DRC_COVER := $(L4_DIR)/drc_cover
 
