@@ -50,6 +50,8 @@ include grade/1g/1g.mk
 include grade/1g/crossings.mk
 # The grade's shadow root, which predates the derivative, holds no derivative folder.
 -include derivative/l4/l4.mk
+# ECO 2 builds on the derivative's sources and layout.
+-include eco/eco2/eco2.mk
 
 # STACK
 $(STAMP_DIR)/stack.sha: FORCE
