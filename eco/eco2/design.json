@@ -56,6 +56,7 @@
       "+test=reset_axi",
       "+test=cfg_collide",
       "+test=scan_exit",
+      "+test=exempt",
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=random +seed=3"

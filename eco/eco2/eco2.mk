@@ -57,4 +57,6 @@ $(ECO2_SYNTH): $(ECO2_STAMPS)/synth.sha
 
 eco2-synth: $(ECO2_SYNTH)
 
+include $(ECO2)/bench.mk
+
 endif
