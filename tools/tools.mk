@@ -36,6 +36,11 @@ equiv_run_on = python3 tools/eqcheck.py --synth $(SYNTH) --equiv $(EQUIV) --netl
 	--stages $(2) --platform $(STACK_DIR) --work $(3) --lanes $(NUM_LANES) \
 	--vt "$(SYNTH_VT)" --threads $(THREADS) --wall $(EQUIV_WALL_S) $(4)
 
+# Lines of the equivalence wrapper's log: the reference proved against the RTL, and a
+# netlist that failed against the reference
+equiv_reference_passed := ^eqcheck job rtl_via: PASS
+equiv_netlist_failed := ^eqcheck job: FAIL, eqcheck via_netlist exit 1 (1 not equivalent
+
 # $(call sim_unit,TOP,PARAMETERS,SEED,FILES): compiles and runs a unit bench,
 # exit 1 on an error or a failed assertion
 sim_unit = $(SIM) sim --top $(1) $(foreach parameter,$(2),-G$(parameter)) --seed $(3) +seed=$(3) $(4)
