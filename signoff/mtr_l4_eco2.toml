@@ -12,6 +12,16 @@ synth = "build/l4_eco2/synth/mtr.v"
 def = "build/l4_eco2/layout/10_eco.def"
 gds = "build/l4_eco2/layout/10_eco.gds"
 
+# FROZEN
+# Release 1.3's routed layout is the start. The edit joins spare cells that
+# stand in it already and routes the nets that it touched on M2 to M4 again,
+# so the cells, the fill and the top layer keep their shapes.
+[frozen]
+start = "build/l4/layout/10_eco.def"
+keep = ["base_layers", "ports", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["M7", "V6"]
+reason = "a metal-only ECO on the released layout: spare cells joined, nothing placed, moved or resized"
+
 # CUT STACK
 [platform]
 lef = ["build/platform/asap7_m7/lef/asap7_tech_1x_201209.lef", "build/platform/asap7_m7/lef/asap7sc7p5t_28_*_1x_220121a.lef"]
@@ -54,3 +64,27 @@ reason = "the register map is word-aligned and ignores address bits 1:0, and the
 
 [power]
 workload = "test=workload"
+
+# ECO TARGETS
+# No cell is added, removed, moved or resized. Run eco2-trial routed 57 nets
+# again: the 56 that the edit touched and one neighbour. The bound leaves a
+# fifth more for the neighbours that a new route of the same nets may move.
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 70   # 57 in run eco2-trial, plus 13
