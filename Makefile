@@ -135,7 +135,9 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 # checks that need them, are rebuilt by make signoff.
 ci: tools-present unit bench check-stack-fault layout check-floorplan check-floorplan-fault check-flow-faults early \
 	equiv-place eco1-unit eco1-bench 1g-bench 1g-early check-1g-floorplan-fault 1g-equiv-place \
-	l4-bench l4-early check-l4-floorplan-fault l4-equiv-place check-l4-spares-place check-l4-spares-fault
+	l4-bench l4-early check-l4-floorplan-fault l4-equiv-place check-l4-spares-place check-l4-spares-fault \
+	eco2-bench check-eco2-bench-fault check-eco2-proof-fault check-eco2-edit-fault check-eco2-spares-fault-placed \
+	check-eco2-windows-fault
 
 # The placed netlist against the RTL.
 equiv-place: $(LAYOUT_DIR)/6_place_repair.v $(SYNTH_NETLIST)
@@ -146,19 +148,21 @@ equiv-place: $(LAYOUT_DIR)/6_place_repair.v $(SYNTH_NETLIST)
 # the record of the main figures after a change that moves them.
 SIGNOFF_FLAGS ?=
 
-# Release 1.0's layout, release 1.1's ECO layout, release 1.2's speed grade
-# and the four-lane derivative are signed off one after the other, each with
-# the project's own checks on its netlist and GDS. Release 1.0's routed DEF must
+# Release 1.0's layout, release 1.1's ECO layout, release 1.2's speed grade,
+# the four-lane derivative and its metal-only ECO 2 are signed off one after
+# the other, each with the project's own checks on its netlist and GDS, and
+# ECO 2 with its spares, masks and edited endpoints. Release 1.0's routed DEF must
 # come out as released, and the checks on routed layouts are each shown failing
 # on a faulty copy. Release 1.0's hand-off views and the derivative's are built
 # and checked, each check failing once on a faulty view.
 signoff: signoff-mtr check-release-def signoff-eco1 eco1-checks signoff-1g 1g-checks 1g-crossings \
-	signoff-l4 l4-checks l4-crossings check-l4-spares routed-checks
+	signoff-l4 l4-checks l4-crossings check-l4-spares signoff-eco2 eco2-checks eco2-crossings routed-checks
 
 routed-checks: check-eco-repair check-eco-fault check-clock-tree-fault check-gds-fault check-sources \
 	views check-views check-views-fault scan-shift-fault reset-x-fault vt-share-fault equiv \
 	eco1-equiv-final check-eco1-fault check-release-def-fault check-1g-crossings-fault check-l4-crossings-fault l4-equiv \
-	l4-views check-l4-views
+	l4-views check-l4-views eco2-equiv-final eco2-endpoints check-eco2-endpoints-fault \
+	check-eco2-spares-fault-eco check-eco2-xor-fault eco2-image
 
 # RELEASED LAYOUT
 # The DEF of run release-1.0; the fault copy has one character changed.

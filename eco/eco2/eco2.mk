@@ -244,6 +244,19 @@ check-eco2-spares-fault-placed: $(ECO2_PLACED_SPARES)
 	$(MAKE) --no-print-directory check-eco2-spares-fault ECO2_START_DEF=$(ECO2_PLACED).def \
 		ECO2_START_LIST=$(ECO2_PLACED_SPARES) ECO2_CHECKS=$(ECO2_DIR)/checks_placed
 
+# The same faults on copies of the ECO's own DEF.
+.PHONY: check-eco2-spares-fault-eco
+
+check-eco2-spares-fault-eco: eco2-layout
+	$(MAKE) --no-print-directory check-eco2-spares-fault ECO2_SPARES_FAULT_FROM=eco
+
+# The routed netlist against the patched RTL, as the edit was proved.
+.PHONY: eco2-equiv-final
+
+eco2-equiv-final: NUM_LANES := $(L4_LANES)
+eco2-equiv-final: $(ECO2_ROUTED) $(ECO2_SYNTH)
+	$(call equiv_run_on,$(ECO2_FINAL).v,$(ECO2_SYNTH_DIR)/stages,$(ECO2_DIR)/equiv/final,$(ECO2_RTL),$(ECO2_SYNTH))
+
 # PROJECT CHECKS ON THE ECO'S LAYOUT
 # Clock trees at their routed arrivals, the GDS stack, the feed points, scan
 # shift through every chain, the four-state reset and the SLVT share, as for
