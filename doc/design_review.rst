@@ -182,3 +182,44 @@ Rows D1 to D5 come from that review.
      - The comment says that the ceiling is twice the four-lane plan of about 20,000 logic cells, the rule used for release 1.0's limits.
      - the locked limits, held by the lock check of run release-1.3
 
+
+The section of the plan on release 1.4 was reviewed from the statement of work, the whole plan and the project as built.
+The review looked for faults in ordinary operation, at limits, errors and mode changes, and against the budgets.
+It found the function sound. ``ac_aware``, ``ac_color`` and ``up_color`` are registers of the lane, and forcing ``aware`` for color 3 clears both take signals, so the AC loop, UP, WB and the write history forward untouched buckets.
+An unconfigured meter gives red, which the edit clears to green, refreshes and AXI operations enter as green and are left alone, and one spare group holds the five cells that a lane needs.
+Rows X1 to X5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - X1
+     - Sign-off's equivalence checks start from any state in which paired registers agree, scan-loaded states included. With ``ac_color`` = 3, ``ac_aware`` = 0, ``configured`` = 1 and tp >= count > tc, the edited layout loads yellow (01) into ``up_color``, since it clears bit 1 only, while an RTL patch written as ``result = exempt ? green : ...`` in the update unit loads 00. The proofs and the rtl check fail.
+     - medium
+     - The RTL patch is written in the register form of the edit in the lane, ``ac_aware <= m2_aware | (m2_color == 3)`` and ``up_color <= {result[1] & (ac_color != 3), result[0]}``, and changes nothing else.
+     - the proof of the edited netlist before routing (``make eco2-equiv``), shown failing on an edit with a wrong input (``make check-eco2-proof-fault``), and sign-off's equiv and rtl checks of ``mtr_l4_eco2``, in runs eco2-trial and eco2-1
+   * - X2
+     - Each DRC draw reads 36 of the 117 windows. In run l4-drc-cover the lane windows were read by 13 to 46 of 64 draws, so one draw reads an edited window about half the time and almost never all of them, on metal that goes into 32 copies.
+     - medium
+     - The windows that the ECO's changed wires cross are listed from the routed DEF, and seeded draws run until every one of them has been read with no marker in a judged rule.
+     - the window list of run eco2-trial; the draws that read them come with the DRC cover of release 1.4
+   * - X3
+     - ECO 1's route script routes on M2 to M7 and takes up each touched net whole, and the detailed router may route neighbours again. A frozen ``layers`` item compares every net's wires on a layer, so M6 and M7 carry signal nets too, not only the grid.
+     - medium
+     - The ECO's nets are routed on M2 to M4, with the neighbours that the router asks for, and the layers that the trial leaves untouched are kept under ``layers``.
+     - the frozen check with its ``layers``, ``nets_rerouted`` against its goal, and the per-layer XOR of the GDS, in runs eco2-trial and eco2-1
+   * - X4
+     - The spare stage leaves ``dont_touch`` on every spare and tie net, and the database refuses to connect or disconnect such pins, so the edit stops at its first spare. After the edit the spare check's rule that every spare output is open fails, and the views' warning count expects one STA-0106 warning for each of the 200 spares.
+     - medium-low
+     - The edit clears ``dont_touch`` on the chosen spares and the tie nets that they leave, and nowhere else. The spare check and the warning count read the ECO's spare list, in which used spares are marked with their connections and all others must stay tied and open.
+     - the ECO's spare check with its faults (``make check-eco2-spares``, ``make check-eco2-spares-fault``) in run eco2-1; the views' checks on the ECO's layout come with release 1.4
+   * - X5
+     - The frozen ECO stage that repairs hold to 10 ps is not run, and each lane gains short paths from ``ac_color`` to ``up_color`` and from ``m2_color`` to ``ac_aware``. In ECO 1 one added gate cost 5.8 ps at FF, and release 1.3 leaves 11.1 ps to the top.
+     - low
+     - The edited endpoints keep at least 10 ps of hold at every corner in both modes, measured by the ECO's endpoint report, with repairs from spare buffers or inverter pairs only.
+     - the endpoint report before and after the edit (``make eco2-endpoints``, shown failing by ``make check-eco2-endpoints-fault``) in run eco2-trial, and hold at FF in sign-off in run eco2-1

@@ -168,6 +168,28 @@ In the session that writes the FF model, whose constraints leave out the ports' 
 That is all the margin the block leaves for the top.
 As for the other releases, the top should time at least one copy flat, with the routed netlist and its parasitics, before it trusts the models for hold.
 
+Release 1.4 in progress: ECO 2 on the copies
+---------------------------------------------
+
+Release 1.4 makes a request with input color 3 exempt (green, no tokens taken), for the match stage's control and management packets (interface note, "Release 1.4: exempt requests").
+It is a metal-only ECO on release 1.3's routed layout that joins 20 of its spare cells, five in one group of each lane column (``l0g0``, ``l1g0``, ``l2g1`` and ``l3g0``), and no cell is added, moved or resized.
+The chip's 32 copies therefore keep their base masks. The per-layer XOR of the ECO's GDS against release 1.3's (run eco2-trial, ``make eco2-mask-xor``) gives the masks to re-cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layers
+     - Against release 1.3
+   * - M2, M3, M4 and V1, V2, V3
+     - changed: the edit's nets, routed again on these layers
+   * - M5, M6 and V4, V5
+     - changed by removed shapes only: the old wire of five nets that the edit routed again on M2 to M4
+   * - M7, V6, M1, V0 and every layer in the cells
+     - unchanged
+
+Ports, pins, the outline, the clock trees and the grid are release 1.3's, so the top's floorplan and wiring to the copies do not change.
+The ECO's views, with its spare list marking the spares it used and their connections, come with release 1.4.
+
 Views of release 1.0
 --------------------
 

@@ -15,6 +15,8 @@ Everything in this note holds for it, with these clock rates in place of those i
 Release 1.3, the four-lane derivative, has release 1.1's clocks, cycles and behaviour with ``NUM_LANES`` = 4.
 Its lane ports are narrower and its address map has fewer lanes, as given in "Release 1.3: four lanes".
 
+Release 1.4 is release 1.3 with one change: a request with input color 3 is exempt, returns green and takes no tokens, as given in "Release 1.4: exempt requests".
+
 Clocks and resets
 -----------------
 
@@ -89,7 +91,9 @@ Inputs are sampled at the rising edge of ``clk``.
      - The chip's time base. It must advance by zero or one per ``clk`` cycle, and wraps from 65535 to 0.
 
 Color codes are 0 green, 1 yellow and 2 red.
-An input color of 3 is taken as red. ``res_color`` never shows 3, and is 0 whenever ``res_valid`` is low.
+Up to release 1.3 a color-aware meter takes an input color of 3 as red, and a color-blind one meters it as green, as it does every input color.
+In release 1.4 an input color of 3 marks an exempt request (see "Release 1.4: exempt requests").
+``res_color`` never shows 3, and is 0 whenever ``res_valid`` is low.
 
 A request sampled at edge *n* with ``req_valid`` high gives ``res_valid`` high with its color in the cycle after edge *n* + 9, so it is sampled by the receiver at edge *n* + 10.
 Results leave each lane in the order of its requests, one for each request, whatever the meters.
@@ -487,3 +491,51 @@ By the rule in "Address map", an access with a lane of 4 to 7 gets DECERR and ha
 This holds for reads and writes of either word and either half, and for a write with ``wstrb`` not 1111, which gets DECERR and not SLVERR.
 A read answered with DECERR returns zero data.
 In releases 1.0 to 1.2 the same holds for lanes 5 to 7.
+
+Release 1.4: exempt requests
+----------------------------
+
+The chip's match stage marks in-band control and management packets with input color 3.
+In release 1.4 such a request is exempt: it returns green (0) and takes no tokens from either bucket, whatever its meter's configuration.
+Its latency, its slot and the meter's time stamp are those of any request, and the buckets are refilled and clamped as for a request that takes nothing.
+Every other request is metered as in release 1.3, an unconfigured meter still returns red to it, and ``res_color`` is still 0 while ``res_valid`` is low.
+Control traffic is so never marked down or dropped by the policer of user traffic, and never uses up the user's tokens.
+Releases 1.0 to 1.2, the five-lane releases, keep release 1.1's rule (release 1.0's for an unconfigured meter).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Request with input color 3
+     - Release 1.0
+     - Releases 1.1 to 1.3
+     - Release 1.4
+   * - Color-aware meter
+     - Metered as a red input: red, no tokens taken
+     - Metered as a red input: red, no tokens taken
+     - Exempt: green, no tokens taken
+   * - Color-blind meter
+     - Metered as green: green, yellow or red by the buckets, tokens taken as for a green input
+     - Metered as green: green, yellow or red by the buckets, tokens taken as for a green input
+     - Exempt: green, no tokens taken
+   * - Unconfigured meter
+     - Red, meter unchanged
+     - Red, meter unchanged
+     - Green, meter unchanged
+   * - At a meter whose configuration write is in flight
+     - By the rows above, for the meter as it was before the write (unconfigured, or its old word) or as the write leaves it, either of which a request sampled between the write's acceptance and its response may see
+     - As for release 1.0
+     - Green on either side of the write, with nothing taken from the old buckets or from the new full ones
+   * - In the first cycle after a core reset ends
+     - Red (the meter is unconfigured)
+     - Red (the meter is unconfigured)
+     - Green, meter unchanged
+   * - Followed on the next cycle by a request to the same meter
+     - The next request sees the buckets that the first one left
+     - The next request sees the buckets that the first one left
+     - The next request sees the buckets as the exempt one found them, refilled and clamped to its time stamp, with nothing taken
+
+The rules of "Requests that meet" hold for exempt requests unchanged.
+In particular, a configuration write's order against a request sampled between its acceptance and its response stays free, but an exempt request gives green and takes nothing on either side, so its result does not show that order.
+A state read after exempt requests returns the buckets with no token taken by them.
+

@@ -880,3 +880,125 @@ Sign-off's DRC deck reads 36 of the derivative's 117 windows in each draw, and f
 The derivative goes into the chip 32 times, so further draws with other seeds are run on the final layout until the draws together have read every window, or the windows that none reached are written down with the reason (run l4-drc-cover, ``make l4-drc-cover``).
 
 The rows of the design review on this section are covered as follows: D1 by the spare-cell checks, the structure, equivalence and scan-shift results and the spare list's check in run release-1.3; D2 by the die-area goal, 3 of 3 goals in run release-1.3; D3 by the lock check of all four configurations in CI and in run release-1.3; D4 by the CI time on a clean clone of the release commit, given in run release-1.3 and the README; D5 by the locked limits, which the lock check holds in run release-1.3.
+
+Release 1.4: exempt requests, metal-only ECO 2
+----------------------------------------------
+
+Release 1.4 changes one behaviour of release 1.3 by a metal-only ECO on its routed layout (commit 93bc0c8), made from its spare cells alone.
+A request with input color 3 is exempt: it returns green and takes no tokens from either bucket, whatever the meter's configuration, configured or not, color-aware or color-blind.
+Everything else that the interface note gives stays as in release 1.3, and the note's section "Release 1.4: exempt requests" gives the outcome of color 3 in every release.
+Releases 1.0 to 1.3 stay as they are, and the five-lane releases keep 3 as red.
+
+Why the change
+~~~~~~~~~~~~~~
+
+The chip's match stage marks in-band control and management packets with input color 3.
+Such traffic must never be marked down or dropped by the policer of user traffic, and must not use up the user's tokens.
+Release 1.3 takes 3 as red in a color-aware meter, which drops control traffic under a red-drop policy, and meters it as green in a color-blind one, which spends the user's tokens on it.
+The chip's 32 copies of the derivative take the change without new base masks, so the change is made in wires and vias only.
+
+Where it acts
+~~~~~~~~~~~~~
+
+In AC the update unit forms ``red_input = aware & color[1]`` and ``yellow_input = aware & ~color[1] & color[0]``, and a red input takes nothing.
+The change acts on two registers of each lane:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 38 40
+
+   * - Register
+     - New input
+     - Effect
+   * - ``ac_aware``
+     - ``m2_aware | (m2_color == 3)``
+     - An exempt request looks red to the take logic and takes nothing, so the AC loop, UP, WB and the write history forward the buckets untouched. ``yellow_input`` is unchanged for every other code.
+   * - ``up_color``
+     - ``{result[1] & (ac_color != 3), result[0]}``
+     - Bit 1 is cleared for an exempt request. Its meter color is red (10), and an unconfigured meter's result is red too, so bit 0 is already 0 and the result becomes green.
+
+``eco/eco2/rtl.patch`` is written in exactly this register form in the lane, and changes nothing else.
+Sign-off's equivalence checks start from any state in which the paired registers agree, scan-loaded states included.
+A patch written as ``result = exempt ? green : ...`` in the update unit differs from the edit in a state with ``ac_color`` = 3 and ``ac_aware`` = 0, where the edit loads yellow, and fails the proof (row X1 of the design review).
+Refreshes and AXI operations enter the lane with color 0, so they are left alone.
+The netlist and timing called for no other register.
+
+What a metal-only change may touch
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Only spares of release 1.3's spare list (``spare_*``, fixed, inputs on ``TIELOx1`` nets, outputs open). Their inputs move from the tie nets to the logic's nets, their outputs join the logic, and the nets they touch are routed again, with any neighbour that the router asks to route again.
+- No cell is added, removed, moved or resized, and the fillers stay. The frozen flow's ECO stage and placement repair, which add or size cells, are not run.
+- Release 1.3's spare stage leaves ``dont_touch`` on every spare and tie net. The edit clears it on the chosen spares and the tie nets that they leave, and nowhere else.
+- A tie cell whose last load leaves stays in place. In run eco2-trial every tie net kept at least three spare inputs, and the structure check reported nothing, so the configuration lists no tie cell under ``[[allow]]``.
+- Hold at the edited endpoints is repaired only with spare buffers or inverter pairs, from a second group if the first has none left.
+
+Spares
+~~~~~~
+
+Each lane needs five cells from one group, on the flops' QN nets (every flop of the design has QN alone):
+
+- ``ac_aware``: an inverter on the flop's old data net, and an OAI21 whose A inputs take ``m2_color[1]`` and ``m2_color[0]`` low-active and whose B input takes the inverted data, so that its output is ``m2_aware | (m2_color[1] & m2_color[0])``.
+- ``up_color[1]``: a NOR2 of the two low-active ``ac_color`` bits (``ac_color == 3``), an inverter on the flop's old data net, and a NOR2 of the two, which gives ``result[1] & (ac_color != 3)``.
+
+The edit takes, for each lane, the group of its own column whose centre lies nearest the middle of the six registers that it joins, among the groups that still hold two INVx2, an OAI21x1 and two NOR2x1 free.
+A register's value is taken from its QN net or from a buffer behind it, whichever lies nearest the group with no wire above M4, so that no net with wire above M4 gains a load where another net carries the same value.
+The buffers behind a QN are the hold buffers on the scan path to the next flop's scan input, so in six of the 16 taps of run eco2-trial a functional path now runs through scan-path buffers.
+The proof and the scan shift cover both uses, but a later change to those buffers changes the function too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 72
+
+   * - Lane
+     - Group
+     - Distance from the middle of the registers (run eco2-trial)
+   * - 0
+     - ``l0g0``
+     - 10.2 um
+   * - 1
+     - ``l1g0``
+     - 10.7 um
+   * - 2
+     - ``l2g1``
+     - 12.0 um
+   * - 3
+     - ``l3g0``
+     - 13.3 um
+
+That is 20 spares of the 200 (eight INVx2, four OAI21x1 and eight NOR2x1), and 56 spare pins moved: 12 tie nets lose inputs, 24 logic nets gain or change a load, and 20 nets are new.
+The ECO's spare list (``make eco2-spare-list``) is release 1.3's with a column of connections for the used spares, and the spare check and the views' warning count read it.
+
+Layers routed and kept
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every net that the edit touched loses its wire and is routed again, whole, on M2 to M4 (``set_net_routing -layers M2-M4``), so the layers above can only lose wire.
+A net that keeps its wire is mended and not planned again, and its new branch then goes on any layer: in a trial that kept the wires of the logic nets, the router took M5 to M7 for branches of about 10 um.
+Five of the touched nets had wire above M4 in release 1.3: the data nets of ``up_color[1]`` in all four lanes, which reach their flops on M5 and must leave them, and ``ac_color[1]``'s QN net in lane 3, which has no buffer below M4.
+Their M5 wire (and a jog on M6 in lanes 0 and 1) is taken up, so M5, M6, V4 and V5 change by removed shapes only, and M7 and V6 keep every shape.
+Sign-off's ``[frozen]`` table therefore keeps ``base_layers``, ``ports``, ``pins``, ``pin_order``, ``outline`` and ``clock_tree`` against release 1.3's routed DEF, and ``layers`` M7 and V6.
+The per-layer XOR of the GDS against release 1.3's gives the layers to re-cut for the integration notes (``make eco2-mask-xor``).
+
+Hold at the edited endpoints
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The new paths run one or two gates from a flop, and the frozen ECO stage that repaired hold to 10 ps is not run.
+``make eco2-endpoints`` times ``ac_aware`` and ``up_color[1]`` of every lane on release 1.3's layout and on the ECO's, in both modes at SS, TT and FF, each in a session of its own, and fails if hold after the edit is under 10 ps at any of them.
+In run eco2-trial the worst was 13.3 ps at FF in both modes, at lane 2's ``ac_aware`` (24.0 ps before the edit), where ``m2_color[1]`` reaches the OAI21 straight from its QN.
+Setup at the edited endpoints fell by at most 70.6 ps (lane 3's ``ac_aware`` at SS), and its worst is 722.5 ps, at lane 3's ``up_color[1]``.
+No repair was needed.
+
+How it is made
+~~~~~~~~~~~~~~
+
+- ``eco/eco2/rtl.patch`` and ``eco/eco2/bench.patch`` are applied after ECO 1's and the derivative's patches to a copy in ``build/l4_eco2/src``. The patched copy is synthesized with the frozen script, only as the equivalence reference.
+- ``eco/eco2/edit.tcl`` works on release 1.3's routed database, finds the registers by name and the spares by the release's spare list, and stops if one is missing. It saves ``eco2_edit``, the edit's record of every spare pin and its net, and the list of nets that it touched.
+- The equivalence checker proves the edited netlist against the patched RTL through its synthesis before anything is routed (``make eco2-equiv``). ``make check-eco2-proof-fault`` shows the proof failing on an edit that takes ``m2_color`` for ``ac_color``, and ``make check-eco2-edit-fault`` shows the edit stopping on a missing register and on a spare that the layout lacks.
+- ``eco/eco2/route.tcl`` routes the touched nets again on M2 to M4 and writes the final layout (``10_eco``) with its parasitics. The frozen GDS stage streams it.
+- The configuration is ``signoff/mtr_l4_eco2.toml`` (name ``mtr_l4_eco2``), which includes the locked ``signoff/mtr_l4.limits.toml`` unchanged, with its die-area goal, and the derivative's sources file. Its goals hold cells added, removed, moved and resized at 0, and nets rerouted at 70, the trial's 57 and a fifth more.
+- The make targets are ``eco2-*``, and every result goes to ``build/l4_eco2``.
+
+Run time
+~~~~~~~~
+
+The edit takes about 2 s, the proof 34 s, the route 20 s (0.9 s of it in the detailed router) and the endpoint report about 40 s for both layouts, on four threads.
+The GDS, the project's checks on the ECO's layout and a full sign-off then take as long as for release 1.3.

@@ -4,7 +4,7 @@ set def_file [setting_from_env LAYOUT_DEF build/l4_eco2/layout/10_eco.def]
 set record_file [setting_from_env SPARE_RECORD build/l4_eco2/layout/eco2_spares.tsv]
 set image_file [setting_from_env LAYOUT_IMAGE build/l4_eco2/eco2_region.png]
 set image_margin 2.0   ;# um around a lane's spares and the pins of their nets
-set image_width 900
+set image_width 450
 
 read_lef $tech_lef
 foreach lef $cell_lefs {
