@@ -87,3 +87,16 @@ Figures
 The worst hold at FF and at TT is now on an edited endpoint: lane 2's ``m2_color[1]`` reaches the OAI21 in front of ``ac_aware`` straight from its QN net, one gate from the flop.
 Sign-off gives 11.0 ps there at FF, above the 10 ps that the plan asks of the edited endpoints, where the ECO's endpoint report, on the flow's single extraction, gave 13.3 ps.
 That report reads 2.3 ps more than sign-off at this pin (and 3.5 ps more at TT), so it is not a bound on sign-off's figure. No repair was made, since sign-off still meets 10 ps.
+
+Recording run
+-------------
+
+``make signoff-eco2 SIGNOFF_FLAGS=--record`` on the same build (commit d65991d, the same layout and configuration) took 18 min and wrote the 14 main figures of ``mtr_l4_eco2`` into ``runs/signoff.csv``::
+
+    PASS  frozen       8 of 8 items passed
+    PASS  goals        9 of 9 items passed, 0 s
+    N/A   record       14 figures were written to runs/signoff.csv, not compared
+    figures: ... power_mw=21.248 period_ns=1.25 setup_slack_ns=0.063164 hold_slack_ns=0.01104 ...
+    SIGNOFF PASS mtr_l4_eco2: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
+
+Every figure but the synthesis count and the wire length equals release 1.3's row within 0.05%: the patched RTL synthesizes to 20,098 cells against 20,038, and the edit adds 383 um of wire (0.3%).

@@ -55,3 +55,17 @@ mtr_l4,setup_slack_ns,0.063184
 mtr_l4,synth_cells,20038
 mtr_l4,timed_endpoints,23302
 mtr_l4,wire_length_um,138185
+mtr_l4_eco2,bench_latency_cycles,9
+mtr_l4_eco2,bench_updates_per_cycle,4
+mtr_l4_eco2,cell_area_um2,4011.29
+mtr_l4_eco2,core_area_um2,10037.1
+mtr_l4_eco2,die_area_um2,10670.5
+mtr_l4_eco2,excepted_endpoints,0
+mtr_l4_eco2,exceptions,2
+mtr_l4_eco2,hold_slack_ns,0.01104
+mtr_l4_eco2,period_ns,1.25
+mtr_l4_eco2,power_mw,21.2479
+mtr_l4_eco2,setup_slack_ns,0.063164
+mtr_l4_eco2,synth_cells,20098
+mtr_l4_eco2,timed_endpoints,23302
+mtr_l4_eco2,wire_length_um,138568
