@@ -74,7 +74,9 @@ eco2_stage = cd $(L4_ROOT) && PLATFORM_DIR=$(LAYOUT_PLATFORM) SDC=$(LAYOUT_SDC) 
 .PHONY: eco2-edit eco2-equiv eco2-route eco2-layout
 
 # EDIT
-$(ECO2_STAMPS)/edit.sha: l4-views FORCE
+# The registers' input slacks on release 1.3's layout are read first (see
+# EDITED ENDPOINTS).
+$(ECO2_STAMPS)/edit.sha: l4-views $(ECO2_DIR)/endpoints/release_1.3.done FORCE
 	$(call stamp,sha256sum $(ECO2)/edit.tcl flow/corners.tcl $(L4_ROOT)/flow/settings.tcl flow/common.tcl \
 		$(ECO2_START).odb $(ECO2_SPARE_START))
 
@@ -144,10 +146,18 @@ eco2_endpoint_files = $(foreach mode,$(ECO2_ENDPOINT_MODES),$(foreach corner,$(E
 
 .PHONY: eco2-endpoints-start eco2-endpoints check-eco2-endpoints-fault
 
-eco2-endpoints-start: l4-layout
-	$(call eco2_endpoint_tables,release_1.3,$(L4_LAYOUT))
+$(ECO2_STAMPS)/endpoints_start.sha: l4-layout FORCE
+	$(call stamp,sha256sum $(ECO2)/endpoints.tcl flow/corners.tcl $(L4_ROOT)/flow/settings.tcl flow/common.tcl \
+		$(L4_FINAL).odb $(L4_FINAL).spef)
 
-eco2-endpoints: eco2-endpoints-start $(ECO2_ROUTED)
+$(ECO2_ENDPOINTS)/release_1.3.done: $(ECO2_STAMPS)/endpoints_start.sha
+	@rm -f $@
+	$(call eco2_endpoint_tables,release_1.3,$(L4_LAYOUT))
+	touch $@
+
+eco2-endpoints-start: $(ECO2_ENDPOINTS)/release_1.3.done
+
+eco2-endpoints: $(ECO2_ENDPOINTS)/release_1.3.done $(ECO2_ROUTED)
 	$(call eco2_endpoint_tables,eco2,$(ECO2_LAYOUT))
 	python3 scripts/eco_endpoints.py --before $(call eco2_endpoint_files,release_1.3) \
 		--after $(call eco2_endpoint_files,eco2) --hold-margin $(ECO2_HOLD_MARGIN) --table $(ECO2_ENDPOINTS)/endpoints.tsv \
