@@ -136,7 +136,7 @@ equiv: $(EQUIV_NETLIST) $(SYNTH_NETLIST)
 ci: tools-present unit bench check-stack-fault layout check-floorplan check-floorplan-fault check-flow-faults early \
 	equiv-place eco1-unit eco1-bench 1g-bench 1g-early check-1g-floorplan-fault 1g-equiv-place \
 	l4-bench l4-early check-l4-floorplan-fault l4-equiv-place check-l4-spares-place check-l4-spares-fault \
-	eco2-bench check-eco2-bench-fault check-eco2-proof-fault check-eco2-edit-fault check-eco2-spares-fault-placed \
+	eco2-unit eco2-bench check-eco2-bench-fault check-eco2-proof-fault check-eco2-edit-fault check-eco2-spares-fault-placed \
 	check-eco2-windows-fault
 
 # The placed netlist against the RTL.

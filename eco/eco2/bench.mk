@@ -1,3 +1,15 @@
+# UNIT BENCHES
+# They run in the patched copy, from its own sources, as ECO 1's do. The
+# copy's make reads the file list from a design.json in the copy, so the
+# ECO's own description goes there first.
+.PHONY: eco2-unit
+
+$(ECO2_SRC)/design.json: $(ECO2_DESIGN) $(ECO2)/design.json
+	cp $(ECO2)/design.json $@
+
+eco2-unit: $(ECO2_SRC)/design.json
+	$(MAKE) --no-print-directory -C $(ECO2_SRC) -I $(CURDIR) -f $(CURDIR)/Makefile unit BUILD=$(CURDIR)/$(ECO2_DIR)
+
 # BENCH FAULT
 # The exempt test must pass on ECO 2's patched copy and fail on a copy with
 # every ECO 2 patch but the RTL's, that is on release 1.3's RTL, where an
