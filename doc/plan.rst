@@ -923,6 +923,23 @@ A patch written as ``result = exempt ? green : ...`` in the update unit differs 
 Refreshes and AXI operations enter the lane with color 0, so they are left alone.
 The netlist and timing called for no other register.
 
+Bench
+~~~~~
+
+``eco/eco2/bench.patch`` changes the reference model, the testbench and the copy's unit benches, and landed before the edit in a commit of its own.
+The model returns green for input color 3 and refreshes the meter as for a request that takes nothing, so every run that sends color 3 checks each exempt result, and each run prints how many it checked and how many of them were on unconfigured meters.
+Test ``exempt`` adds directed checks:
+
+- every input color at lengths 0, 1, 100 and 16,383 on color-aware, color-blind and unconfigured meters;
+- same-meter pairs at distances 1 to 8 (exempt then metered, metered then exempt, exempt then exempt), whose later colors show that the exempt request took nothing from the forwarded buckets;
+- state reads after exempt requests, which return the buckets untouched, and zero for an unconfigured meter;
+- exempt requests at the first edge after a core reset and before, during and after an in-flight configuration write, on both sides of the order-free window, with the new buckets left full.
+
+The check that ``res_color`` is 0 while ``res_valid`` is low also counts the cycles right after an exempt result.
+Coverage and mutants run on the patched RTL (``make eco2-bench``), and the unit benches in the copy (``make eco2-unit``).
+``make check-eco2-bench-fault`` runs test ``exempt`` on a copy with every ECO 2 patch but the RTL's, where it must fail.
+The bench patch is locked beside the bench before closure, and a later change to it needs the specification's reason.
+
 What a metal-only change may touch
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
