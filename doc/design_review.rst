@@ -207,7 +207,7 @@ Rows X1 to X5 come from that review.
      - Each DRC draw reads 36 of the 117 windows. In run l4-drc-cover the lane windows were read by 13 to 46 of 64 draws, so one draw reads an edited window about half the time and almost never all of them, on metal that goes into 32 copies.
      - medium
      - The windows that the ECO's changed wires cross are listed from the routed DEF, and seeded draws run until every one of them has been read with no marker in a judged rule.
-     - the window list of run eco2-trial; the draws that read them come with the DRC cover of release 1.4
+     - the window list of run eco2-trial, and sign-off's draw with draws 3 to 5 in run eco2-drc-draws, which read all 24 with no marker in a judged rule; the make target that repeats them comes with the DRC cover of release 1.4
    * - X3
      - ECO 1's route script routes on M2 to M7 and takes up each touched net whole, and the detailed router may route neighbours again. A frozen ``layers`` item compares every net's wires on a layer, so M6 and M7 carry signal nets too, not only the grid.
      - medium

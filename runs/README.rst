@@ -240,3 +240,30 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0 in each draw
      - as release-1.3
+   * - `eco2-trial <eco2-trial.rst>`_
+     - 35d1055, on release 1.3's layout
+     - ECO 2: the edit (20 spares), its proof, the route of the 56 touched nets on M2 to M4, endpoints before and after, mask XOR, changed windows, frozen check alone
+     - +63.2 (sign-off, run eco2-1)
+     - 0.0
+     - +13.3 at the edited endpoints (FF, endpoint report)
+     - 0
+     - 0
+     - as release-1.3, no cell added
+   * - `eco2-1 <eco2-1.rst>`_
+     - 35d1055, then 8a45d4f for the recording run
+     - ECO 2's first full sign-off: every group passed but record, which had no row; the recording run then gave SIGNOFF PASS ``mtr_l4_eco2``
+     - +63.2
+     - 0.0
+     - +11.0 (FF, at lane 2's ``ac_aware``)
+     - 0
+     - 0
+     - 4,011.3 cells, 62.86% in sign-off
+   * - `eco2-drc-draws <eco2-drc-draws.rst>`_
+     - 8a45d4f (layout of eco2-1)
+     - DRC alone on seeds 3 to 5 of ECO 2's layout: with sign-off's draw they read all 24 windows that the changed wires cross
+     - not timed
+     - not timed
+     - not timed
+     - 0
+     - 0 in each draw
+     - as eco2-1
