@@ -1018,4 +1018,4 @@ Run time
 ~~~~~~~~
 
 The edit takes about 2 s, the proof 34 s, the route 20 s (0.9 s of it in the detailed router) and the endpoint report about 40 s for both layouts, on four threads.
-The GDS, the project's checks on the ECO's layout and a full sign-off then take as long as for release 1.3.
+A full sign-off of ``mtr_l4_eco2`` takes 17 to 23 minutes at four threads, and ``make signoff`` with all five configurations and their checks took 129 minutes from a clean clone (run eco2-2). CI, with ECO 2's bench, unit benches and the faults that need no routed layout, took 21 minutes.

@@ -267,3 +267,12 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0 in each draw
      - as eco2-1
+   * - `eco2-2 <eco2-2.rst>`_
+     - 8a45d4f, clean checkout; 01ca35b for ECO 2's second sign-off
+     - ``make signoff`` with all five configurations, 129 min, SIGNOFF PASS for each; then ``mtr_l4_eco2`` again with the bench's better tests, SIGNOFF PASS
+     - +63.2
+     - 0.0
+     - +11.0 (FF)
+     - 0
+     - 0
+     - as eco2-1
