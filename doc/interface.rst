@@ -171,6 +171,9 @@ An idle cycle of a lane is one whose edge samples ``req_valid`` low.
 A waiting AXI operation and the refresh sweep share the idle cycles.
 When both wait, they alternate; otherwise the one waiting takes the cycle.
 The sweep visits meters 0 to 127 in turn, one at each idle cycle that it takes, and issues a refresh only to a configured meter.
+A core reset returns it to meter 0: the first idle cycle that the sweep takes after the reset visits meter 0, and the *k*-th visits meter *k* mod 128.
+Its place is therefore the lane's idle cycles since the reset, less those that AXI operations took, modulo 128.
+Every release behaves so. The bench of release 1.4 computes the place from these two counts, brings each lane to the first of twelve drained meters in a row, keeps the lane busy for more than a time-base wrap but for twelve idle cycles, and checks that those twelve refresh the twelve meters one after the other.
 
 The sweep takes at least every second idle cycle, so every configured meter is refreshed at least once in any 256 idle cycles of its lane, whatever the AXI load.
 With at least one idle cycle in every 64 cycles, that is within 2^14 cycles. The time base advances at most once per cycle, so every configured meter is refreshed within 2^15 ticks, well inside the time-base wrap of 2^16 ticks.
@@ -436,6 +439,9 @@ AXI reset (``axi_rst_n`` low)
 - An AXI operation that has not yet entered a lane pipeline is cancelled.
 - An operation already in a pipeline completes there, changing its meter as usual, but its reply is dropped.
 - The slave holds ``s_axi_awready`` and ``s_axi_arready`` low until no operation remains on the core side, and then accepts transfers normally.
+  It leaves this drain at the first ``axi_clk`` edge that finds no operation waiting or in flight on the core side, and a transfer whose valids are high by then gets its ready at the next ``axi_clk`` edge.
+  When the last operation is a state read whose reply is loaded into the lane's last pipeline stage at a ``clk`` edge *r* that is also an ``axi_clk`` edge, the readies are low at every ``axi_clk`` edge up to *r* + 4 and are first sampled high at *r* + 6.
+  Every release behaves so, and the bench of release 1.4 checks the edge *r* + 6 on four such reads.
 - Lanes keep metering throughout, and no result is changed or lost.
 
 Both resets together
