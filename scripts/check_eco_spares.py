@@ -5,7 +5,9 @@ The list's cells must stand as in the starting layout (scripts/check_spare_list.
 on the same list and DEF). A used spare must have each signal pin of its cell on
 the net that the list gives, and its output must drive a net of its own with a
 load. An unused spare must keep every input on a net driven by a TIELO cell and
-its output open. Every tie cell of the list must still be there.
+its output open. Every tie cell of the list must still be there. Rows of group
+`-` are functional hold buffers: each must stand in the DEF as listed, with
+its pins on the listed nets.
 
   check_eco_spares.py --list mtr_spares.tsv --def 10_eco.def [--platform build/platform/asap7_m7]
 """
@@ -15,6 +17,7 @@ import os
 import re
 import subprocess
 import sys
+import tempfile
 
 HERE = os.path.dirname(os.path.abspath(__file__))
 sys.path.insert(0, HERE)
@@ -85,9 +88,15 @@ def main():
     checks = Checks()
 
     # PLACES
-    # The list's own check runs as it is, and its item lines count as ours.
-    placed = subprocess.run([sys.executable, os.path.join(HERE, "check_spare_list.py"), "--list", args.list,
+    # The list's own check runs on the spare and tie rows, and its item lines
+    # count as ours.
+    with open(args.list) as handle, tempfile.NamedTemporaryFile("w", suffix=".tsv", delete=False) as spares_only:
+        for line in handle:
+            if line.startswith("#") or len(line.split("\t")) < 7 or line.split("\t")[6] != "-":
+                spares_only.write(line)
+    placed = subprocess.run([sys.executable, os.path.join(HERE, "check_spare_list.py"), "--list", spares_only.name,
                              "--def", args.def_file], capture_output=True, text=True)
+    os.unlink(spares_only.name)
     items = [line for line in placed.stdout.splitlines() if re.match(r"^(ok  |FAIL) .+: ", line)]
     for line in items:
         checks.expect(line.startswith("ok"), line[5:])
@@ -117,8 +126,9 @@ def main():
         return {pin: info["direction"] for pin, info in masters[cell]["pins"].items()
                 if info["use"] not in ("POWER", "GROUND")}
 
-    ties = {name for name, row in rows.items() if row["cell"].startswith("TIE")}
-    spares = {name: row for name, row in rows.items() if name not in ties}
+    buffers = {name: row for name, row in rows.items() if row["group"] == "-"}
+    ties = {name for name, row in rows.items() if row["cell"].startswith("TIE") and name not in buffers}
+    spares = {name: row for name, row in rows.items() if name not in ties and name not in buffers}
     used = {name: row for name, row in spares.items() if row["pins"]}
     unknown = sorted({row["cell"] for row in rows.values()} - set(masters))
     checks.expect(not unknown, "every listed cell in the LEF", " ".join(unknown))
@@ -190,8 +200,32 @@ def main():
     checks.expect(not lost, "every tie cell of the list in the DEF with its cell",
                   f"{len(lost)} missing: " + ", ".join(lost[:5]) if lost else f"{len(ties)} tie cells")
 
+    # FUNCTIONAL HOLD BUFFERS
+    units = layout["units"]
+    moved = []
+    for name, row in sorted(buffers.items()):
+        component = components.get(name)
+        if component is None:
+            moved.append(f"{name} not in the DEF")
+            continue
+        x, y = component["location"] or (None, None)
+        if component["master"] != row["cell"] or component["orient"] != row["orient"] or x is None or \
+                component["status"] != row["status"] or \
+                abs(x / units - float(row["x_um"])) > 0.5 / units or abs(y / units - float(row["y_um"])) > 0.5 / units:
+            where = f"{x / units:.3f} {y / units:.3f}" if x is not None else "no place"
+            moved.append(f"{name} is {component['master']} {component['status']} at {where} {component['orient']}, "
+                         f"the list gives {row['cell']} {row['status']} at {row['x_um']} {row['y_um']} {row['orient']}")
+            continue
+        for pin, net in sorted(row["pins"].items()):
+            found = pin_nets.get((name, pin), [])
+            if found != [net]:
+                moved.append(f"{name}/{pin} on {' '.join(found) or 'no net'}, the list gives {net}")
+    if buffers:
+        checks.expect(not moved, "every functional hold buffer of the list in the DEF as listed",
+                      f"{len(moved)} differ: " + " | ".join(moved[:5]) if moved else f"{len(buffers)} buffers")
+
     print(f"ECO spare list: {len(spares)} spares, {len(used)} used with "
-          f"{sum(len(row['pins']) for row in used.values())} pins, {unused} unused, {len(ties)} tie cells")
+          f"{sum(len(row['pins']) for row in used.values())} pins, {unused} unused, {len(ties)} tie cells, {len(buffers)} functional hold buffers")
     if checks.failures:
         print(f"FAIL: {checks.failures} of the ECO spare checks failed")
         return 1

@@ -10,13 +10,18 @@ order, and `-` for an unused spare or a tie cell. A record that names a cell
 the list lacks, a tie cell or a cell of another kind or group than the list
 gives is an error, and nothing is written.
 
-  eco_spare_list.py --list mtr_spares.tsv --record eco2_spares.tsv --out mtr_spares.tsv
+With --buffers, the hold buffers of the scan path through which the edit's
+register taps run follow the spares, with group `-` and their input and output
+as connections: they carry function after the edit and must stay as they are.
+
+  eco_spare_list.py --list mtr_spares.tsv --record eco2_spares.tsv [--buffers eco2_buffers.tsv] --out mtr_spares.tsv
 """
 import argparse
 import os
 import sys
 
 RECORD_HEADER = ["name", "cell", "group", "pin", "net"]
+BUFFER_HEADER = ["name", "cell", "x_um", "y_um", "orient", "status", "area", "input", "output", "register", "tap"]
 LIST_HEADER = ["name", "cell", "x_um", "y_um", "orient", "status", "group", "area"]
 
 
@@ -51,6 +56,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--list", required=True, help="the starting layout's spare list")
     parser.add_argument("--record", required=True, help="the edit's record of the spares' pins and nets")
+    parser.add_argument("--buffers", help="the functional hold buffers that the ECO's route stage lists")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -81,6 +87,19 @@ def main():
         pins[name][pin] = net
     if not record:
         errors.append(f"{args.record} names no spare")
+    buffers = []
+    if args.buffers:
+        for name, cell, x, y, orient, status, area, input_net, output_net, register, tap in \
+                read_table(args.buffers, BUFFER_HEADER):
+            if name in listed or name in (row[0] for row in buffers):
+                errors.append(f"{name} in {args.buffers} is listed already")
+                continue
+            if not cell.startswith("BUF"):
+                errors.append(f"{name} in {args.buffers} is {cell}, not a buffer")
+                continue
+            buffers.append([name, cell, x, y, orient, status, "-", area, f"A={input_net} Y={output_net}"])
+        if not buffers:
+            errors.append(f"{args.buffers} names no buffer")
     for error in errors:
         print(f"FAIL {error}")
     if errors:
@@ -93,15 +112,20 @@ def main():
                   "written by scripts/eco_spare_list.py.\n"
                   "# x_um and y_um are the placement point (lower left corner of the placed cell).\n"
                   "# connections are the used spares' signal pins as PIN=NET after the edit, - for a cell left as it was.\n")
+        if args.buffers:
+            out.write(f"# Rows of group - are the hold buffers of {args.buffers}: a register tap of the edit runs "
+                      "through them, so they carry function and must not be removed, resized or bypassed.\n")
         out.write("\t".join(LIST_HEADER + ["connections"]) + "\n")
         for row in cells:
             used = pins.get(row[0])
             connections = " ".join(f"{pin}={net}" for pin, net in used.items()) if used else "-"
             out.write("\t".join(row + [connections]) + "\n")
+        for row in buffers:
+            out.write("\t".join(row) + "\n")
     os.replace(partial, args.out)
     ties = sum(row[1].startswith("TIE") for row in cells)
     print(f"ECO spare list: {len(cells)} cells, {len(cells) - ties} spares of which {len(pins)} used "
-          f"({len(record)} pins), {ties} tie cells, in {args.out}")
+          f"({len(record)} pins), {ties} tie cells, {len(buffers)} functional hold buffers, in {args.out}")
 
 
 if __name__ == "__main__":

@@ -10,6 +10,7 @@ ECO2_START_GDS ?= $(L4_FINAL).gds
 ECO2_START_LIST ?= $(L4_SPARE_LIST)
 ECO2_FINAL ?= $(BUILD)/l4_eco2/layout/10_eco
 ECO2_RECORD ?= $(BUILD)/l4_eco2/layout/eco2_spares.tsv
+ECO2_BUFFERS ?= $(BUILD)/l4_eco2/layout/eco2_buffers.tsv
 ECO2_SPARE_LIST ?= $(BUILD)/l4_eco2/views/mtr_spares.tsv
 ECO2_CHECKS ?= $(BUILD)/l4_eco2/checks
 ECO2_CHECK_FAULTS ?= $(ECO2_CHECKS)/faults
@@ -24,12 +25,14 @@ eco2_need = test -s $(1) || { echo "FAIL missing input $(1) ($(2))"; exit 1; }
 	eco2-windows check-eco2-windows-fault
 
 # SPARE LIST
-# Release 1.3's list with the connections that the edit's record gives.
+# Release 1.3's list with the connections that the edit's record gives, and
+# the hold buffers that the route stage found on the edit's register taps.
 $(ECO2_SPARE_LIST): FORCE
 	@$(call eco2_need,$(ECO2_START_LIST),make l4-views)
 	@$(call eco2_need,$(ECO2_RECORD),written by the ECO's edit)
+	@$(call eco2_need,$(ECO2_BUFFERS),written by the ECO's route stage)
 	@mkdir -p $(@D)
-	python3 scripts/eco_spare_list.py --list $(ECO2_START_LIST) --record $(ECO2_RECORD) --out $@
+	python3 scripts/eco_spare_list.py --list $(ECO2_START_LIST) --record $(ECO2_RECORD) --buffers $(ECO2_BUFFERS) --out $@
 
 eco2-spare-list: $(ECO2_SPARE_LIST)
 

@@ -89,6 +89,69 @@ if {$faults > 0} {
 }
 report_design_area
 
+# FUNCTIONAL HOLD BUFFERS
+# Where the edit took a register's value behind its QN, the tap runs through
+# hold buffers of the scan path, which now carry function too. They get
+# dont_touch in the saved database, so that a later repair or ECO does not
+# remove, resize or bypass them, and are listed for the ECO's spare list.
+# The flag is not written to the DEF.
+set def_orient {R0 N R90 W R180 S R270 E MY FN MYR90 FE MX FS MXR90 FW}
+set def_status {PLACED PLACED SUGGESTED PLACED FIRM FIXED LOCKED FIXED COVER COVER}
+set record_channel [open $layout_dir/eco2_spares.tsv]
+set record_lines [lrange [split [string trim [read $record_channel]] \n] 1 end]
+close $record_channel
+set buffer_rows {}
+set taps 0
+foreach line $record_lines {
+  lassign [split $line \t] spare cell group pin net_name
+  if {$pin eq "Y"} {
+    continue
+  }
+  set net [$block findNet $net_name]
+  set chain {}
+  while 1 {
+    set drivers {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend drivers $iterm
+      }
+    }
+    if {[llength $drivers] != 1} {
+      error "ECO: [$net getName] at $spare/$pin has [llength $drivers] drivers"
+    }
+    set inst [[lindex $drivers 0] getInst]
+    set master [$inst getMaster]
+    if {[string match BUF* [$master getName]]} {
+      lappend chain $inst [$net getName] [[$inst findITerm A] getNet]
+      set net [[$inst findITerm A] getNet]
+      continue
+    }
+    break
+  }
+  if {$chain eq {} || ![$master isSequential]} {
+    continue
+  }
+  incr taps
+  set register [string map {\\ {}} [$inst getName]]
+  regexp {g_lane\[(\d+)\]} $register -> lane
+  foreach {buffer output input} $chain {
+    $buffer setDoNotTouch 1
+    set box [$buffer getBBox]
+    lappend buffer_rows [list [$buffer getName] [[$buffer getMaster] getName] \
+      [format %.3f [ord::dbu_to_microns [$box xMin]]] [format %.3f [ord::dbu_to_microns [$box yMin]]] \
+      [dict get $def_orient [$buffer getOrient]] [dict get $def_status [$buffer getPlacementStatus]] \
+      "lane $lane" [$input getName] $output $register $spare/$pin]
+    puts "ECO: functional hold buffer [$buffer getName] ([[$buffer getMaster] getName]) between $register/QN and $spare/$pin"
+  }
+}
+set out [open $layout_dir/eco2_buffers.tsv w]
+puts $out [join {name cell x_um y_um orient status area input output register tap} \t]
+foreach row [lsort -dictionary -unique $buffer_rows] {
+  puts $out [join $row \t]
+}
+close $out
+puts "ECO: [llength [lsort -unique -index 0 $buffer_rows]] functional hold buffers on $taps register taps, set dont_touch"
+
 save_stage $output
 write_verilog $layout_dir/$output.v
 
