@@ -3,13 +3,14 @@
 compared by XOR, layer by layer: the masks that an ECO must cut again.
 
 A metal-only ECO may change the router's layers alone, M2 to M7 and V1 to V6.
-Any other layer that differs fails the check (exit 1), as does a file that
-cannot be read or lacks the top cell.
+Any other layer that differs fails the check (exit 1), as does a text label
+that differs on any layer, or a file that cannot be read or lacks the top cell.
 
 Run with KLayout's Python module ($PYTHON_EXE):
   gds_layer_xor.py --start GDS --eco GDS --top mtr [--table OUT.tsv] [--jobs 4]
 """
 import argparse
+import collections
 import math
 import os
 import re
@@ -20,6 +21,7 @@ import xml.etree.ElementTree as ElementTree
 import klayout.db as db
 
 MAX_JOBS = 4
+MAX_LABELS_SHOWN = 20
 GDS_HEADER = b"\x00\x06\x00\x02"
 GDS_END = b"\x00\x04\x04"
 KIT_MAP = os.path.join(os.environ.get("FLOW_HOME", "/opt/orfs/flow"), "platforms", "asap7", "KLayout")
@@ -103,6 +105,28 @@ def drawn(layout, top):
     return layers
 
 
+def labels(layout, top, layers):
+    """{(layer, datatype): Counter of the labels under TOP}, flattened.
+
+    KLayout's text form holds the string, orientation, position in database
+    units, size, font and alignment, so two labels count as one only when all
+    of these agree."""
+    cells = [top] + [layout.cell(index) for index in top.called_cells()]
+    counts = {}
+    for key, index in layers.items():
+        if all(next(cell.shapes(index).each(db.Shapes.STexts), None) is None for cell in cells):
+            continue
+        counts[key] = collections.Counter(str(text) for text in db.Texts(top.begin_shapes_rec(index)).each())
+    return counts
+
+
+def describe(form, dbu):
+    text = db.Text.from_s(form)
+    where = text.trans.disp.to_dtype(dbu)
+    size = f" size {text.size * dbu:.3f}" if text.size > 0 else ""
+    return f"{text.string} at ({where.x:.3f} {where.y:.3f}) {text.trans.to_s().split()[0]}{size}"
+
+
 def main():
     parser = argparse.ArgumentParser(description=__doc__.split("\n\n")[0])
     parser.add_argument("--start", required=True, help="the GDS before the ECO")
@@ -132,6 +156,17 @@ def main():
     print(f"read {args.start} and {args.eco} in {read_time:.1f} s: top {args.top}, "
           f"{len(start_layers)} and {len(eco_layers)} layers with shapes")
 
+    # LABELS
+    started = time.time()
+    start_labels, eco_labels = labels(start, start_top, start_layers), labels(eco, eco_top, eco_layers)
+    label_time = time.time() - started
+    for side, counts in (("start", start_labels), ("ECO", eco_labels)):
+        total = sum(sum(found.values()) for found in counts.values())
+        spread = ", ".join(f"{key[0]}/{key[1]} ({names.get(key, 'not in the map')}) {sum(found.values())}"
+                           for key, found in sorted(counts.items()))
+        print(f"labels in the {side}: {total} on {len(counts)} layers" + (f", {spread}" if spread else ""))
+    print(f"labels flattened and counted in {label_time:.1f} s")
+
     # XOR
     # Each tile flattens its part of both files. The differences are clipped
     # to their tile and merged once all tiles are done.
@@ -159,7 +194,10 @@ def main():
     print(f"XOR of {len(layers)} layers in {xor_time:.1f} s, {tiles} tiles of {args.tile:g} um, {args.jobs} jobs")
 
     # VERDICT
-    rows, differ, failures = [], [], []
+    # A label that differs fails on every layer, the router's included. The
+    # ECO leaves the ports and pins as they were, so a changed pin label is a
+    # fault even where the mask beneath it may change.
+    rows, differ, failures, label_failures, label_lines = [], [], [], [], []
     for key in layers:
         region = differences[key]
         region.merge()
@@ -168,7 +206,19 @@ def main():
         label = f"{key[0]}/{key[1]} ({name or 'not in the map'})"
         area = region.area() * start.dbu ** 2
         box = region.bbox().to_dtype(start.dbu)
-        rows.append((key, name or "", kind, region.count(), area, box if not region.is_empty() else None))
+        before, after = start_labels.get(key, collections.Counter()), eco_labels.get(key, collections.Counter())
+        only_start, only_eco = before - after, after - before
+        rows.append((key, name or "", kind, region.count(), area, box if not region.is_empty() else None,
+                     sum(before.values()), sum(after.values()), sum(only_start.values()), sum(only_eco.values())))
+        if only_start or only_eco:
+            note = f"{sum(only_start.values())} only in the start, {sum(only_eco.values())} only in the ECO"
+            if kind == "interconnect":
+                print(f"differs {label}: interconnect, labels differ, {note}")
+            label_failures.append(f"FAIL {kind} layer {label} labels differ: {note}")
+            for side, only in (("start", only_start), ("ECO", only_eco)):
+                for form in sorted(only):
+                    label_lines.append(f"FAIL label {describe(form, start.dbu)} on {label}, "
+                                       f"{only[form]} only in the {side}")
         if region.is_empty():
             continue
         detail = f"{region.count()} shapes, {area:.4f} um2, within ({box.left:.3f} {box.bottom:.3f}) " \
@@ -182,21 +232,29 @@ def main():
         with open(args.table, "w") as out:
             out.write(f"# Layers of {args.start} and {args.eco} under {args.top}, XOR after flattening, "
                       "written by scripts/gds_layer_xor.py.\n")
-            out.write("layer\tdatatype\tname\tclass\tshapes\tarea_um2\tleft_um\tbottom_um\tright_um\ttop_um\n")
-            for (layer, datatype), name, kind, count, area, box in rows:
+            out.write("layer\tdatatype\tname\tclass\tshapes\tarea_um2\tleft_um\tbottom_um\tright_um\ttop_um"
+                      "\tlabels_start\tlabels_eco\tlabels_only_start\tlabels_only_eco\n")
+            for (layer, datatype), name, kind, count, area, box, *label_counts in rows:
                 extent = [f"{value:.3f}" for value in (box.left, box.bottom, box.right, box.top)] if box else ["-"] * 4
-                out.write("\t".join([str(layer), str(datatype), name, kind, str(count), f"{area:.4f}"] + extent) + "\n")
-    for failure in failures:
+                out.write("\t".join([str(layer), str(datatype), name, kind, str(count), f"{area:.4f}"] + extent
+                                    + [str(value) for value in label_counts]) + "\n")
+    for failure in failures + label_failures + label_lines[:MAX_LABELS_SHOWN]:
         print(failure)
+    if len(label_lines) > MAX_LABELS_SHOWN:
+        print(f"differing labels not shown: {len(label_lines) - MAX_LABELS_SHOWN} more")
     print(f"masks to re-cut: {len(differ)}" + (": " + ", ".join(differ) if differ else ""))
-    print(f"time: {read_time:.1f} s to read, {xor_time:.1f} s to compare")
-    if failures:
-        print(f"FAIL: {len(failures)} layers outside the router's stack differ")
+    print(f"time: {read_time:.1f} s to read, {label_time:.1f} s to count labels, {xor_time:.1f} s to compare")
+    if failures or label_failures:
+        reasons = [f"{len(failures)} layers outside the router's stack differ"] if failures else []
+        reasons += [f"labels differ on {len(label_failures)} layers"] if label_failures else []
+        print(f"FAIL: {', '.join(reasons)}")
         sys.exit(1)
+    label_count = sum(sum(found.values()) for found in start_labels.values())
     if differ:
-        print(f"PASS: {len(differ)} of {len(layers)} layers differ, all in the router's stack")
+        print(f"PASS: {len(differ)} of {len(layers)} layers differ, all in the router's stack, "
+              f"and all {label_count} labels match")
     else:
-        print(f"PASS: no layer differs, {len(layers)} compared")
+        print(f"PASS: no layer differs, {len(layers)} compared, and all {label_count} labels match")
 
 
 if __name__ == "__main__":

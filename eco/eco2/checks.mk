@@ -128,7 +128,8 @@ eco2-mask-xor:
 	$(call eco2_xor,$(ECO2_START_GDS),$(ECO2_FINAL).gds) --table $(ECO2_CHECKS)/mask_xor.tsv | tee $(ECO2_CHECKS)/mask_xor.txt
 
 # The XOR must fail on a copy of release 1.3's GDS with its first standard
-# cell instance a site (0.054 um) east, and on the first half of that GDS.
+# cell instance a site (0.054 um) east, on a copy with its first M5 port label
+# renamed, and on the first half of that GDS.
 check-eco2-xor-fault:
 	@$(call eco2_need,$(ECO2_START_GDS),make l4-layout)
 	@mkdir -p $(ECO2_CHECK_FAULTS)
@@ -140,10 +141,19 @@ check-eco2-xor-fault:
 		$(ECO2_START_GDS) $(ECO2_CHECK_FAULTS)/moved_cell.gds
 	! $(call eco2_xor,$(ECO2_START_GDS),$(ECO2_CHECK_FAULTS)/moved_cell.gds) > $(ECO2_CHECK_FAULTS)/moved_cell.log
 	grep "^FAIL base layer 7/0 (Gate drawing) differs" $(ECO2_CHECK_FAULTS)/moved_cell.log
+	$(LAYOUT_PYTHON) -c 'import sys, klayout.db as db; layout = db.Layout(); layout.read(sys.argv[1]); \
+		shape = next(layout.cell("mtr").shapes(layout.find_layer(50, 2)).each(db.Shapes.STexts)); \
+		print(f"renamed M5 label {shape.text_string} at {shape.text_dpos} to eco2_renamed", file=sys.stderr); \
+		print(shape.text_string); shape.text_string = "eco2_renamed"; layout.write(sys.argv[2])' \
+		$(ECO2_START_GDS) $(ECO2_CHECK_FAULTS)/renamed_label.gds > $(ECO2_CHECK_FAULTS)/renamed_label.txt
+	! $(call eco2_xor,$(ECO2_START_GDS),$(ECO2_CHECK_FAULTS)/renamed_label.gds) > $(ECO2_CHECK_FAULTS)/renamed_label.log
+	grep -F "FAIL label $$(cat $(ECO2_CHECK_FAULTS)/renamed_label.txt) at " $(ECO2_CHECK_FAULTS)/renamed_label.log \
+		| grep " on 50/2 (M5 label), 1 only in the start$$"
+	grep "^FAIL label eco2_renamed at .* on 50/2 (M5 label), 1 only in the ECO$$" $(ECO2_CHECK_FAULTS)/renamed_label.log
 	head -c $$(( $$(stat -c %s $(ECO2_START_GDS)) / 2 )) $(ECO2_START_GDS) > $(ECO2_CHECK_FAULTS)/half.gds
 	! $(call eco2_xor,$(ECO2_START_GDS),$(ECO2_CHECK_FAULTS)/half.gds) > $(ECO2_CHECK_FAULTS)/half.log
 	grep "^FAIL $(ECO2_CHECK_FAULTS)/half.gds is not a whole GDS file" $(ECO2_CHECK_FAULTS)/half.log
-	@echo "gds_layer_xor failed on the moved cell and on the truncated GDS"
+	@echo "gds_layer_xor failed on the moved cell, the renamed M5 label and the truncated GDS"
 
 # DRC WINDOWS
 # The windows of sign-off's grid that hold wiring the ECO changed, with the
