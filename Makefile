@@ -153,16 +153,20 @@ SIGNOFF_FLAGS ?=
 # the other, each with the project's own checks on its netlist and GDS, and
 # ECO 2 with its spares, masks and edited endpoints. Release 1.0's routed DEF must
 # come out as released, and the checks on routed layouts are each shown failing
-# on a faulty copy. Release 1.0's hand-off views and the derivative's are built
-# and checked, each check failing once on a faulty view.
+# on a faulty copy. Release 1.0's hand-off views, the derivative's and ECO 2's
+# are built and checked, each check failing once on a faulty view, and the
+# DEFs of releases 1.3 and 1.4 held to their checksums; ECO 2's DRC draws
+# must read every window that its changed wires cross.
 signoff: signoff-mtr check-release-def signoff-eco1 eco1-checks signoff-1g 1g-checks 1g-crossings \
-	signoff-l4 l4-checks l4-crossings check-l4-spares signoff-eco2 eco2-checks eco2-crossings routed-checks
+	signoff-l4 l4-checks l4-crossings check-l4-spares signoff-eco2 check-eco2-release-defs eco2-checks eco2-crossings \
+	routed-checks
 
 routed-checks: check-eco-repair check-eco-fault check-clock-tree-fault check-gds-fault check-sources \
 	views check-views check-views-fault scan-shift-fault reset-x-fault vt-share-fault equiv \
 	eco1-equiv-final check-eco1-fault check-release-def-fault check-1g-crossings-fault check-l4-crossings-fault l4-equiv \
 	l4-views check-l4-views eco2-equiv-final eco2-endpoints check-eco2-endpoints-fault \
-	check-eco2-spares-fault-eco check-eco2-xor-fault eco2-image
+	check-eco2-spares-fault-eco check-eco2-xor-fault eco2-image eco2-views check-eco2-views eco2-drc-cover \
+	check-eco2-drc-cover-fault check-eco2-release-defs-fault
 
 # RELEASED LAYOUT
 # The DEF of run release-1.0; the fault copy has one character changed.

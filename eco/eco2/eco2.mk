@@ -233,18 +233,27 @@ check-eco2-edit-fault: $(ECO2_PLACED_SPARES)
 	@echo "the edit stopped on the missing register and on the missing spare"
 
 # PICTURES
-# One picture a lane around the spares that it uses, with their nets.
+# One picture a lane around the spares that it uses, with their nets, and
+# one of the whole die with every net whose wiring changed.
 .PHONY: eco2-image
 
-eco2-image: $(ECO2_ROUTED)
+eco2-image: $(ECO2_ROUTED) eco2-windows
 	PLATFORM_DIR=$(LAYOUT_PLATFORM) LAYOUT_DEF=$(ECO2_FINAL).def SPARE_RECORD=$(ECO2_LAYOUT)/eco2_spares.tsv \
-		LAYOUT_IMAGE=$(ECO2_DIR)/eco2_region.png QT_QPA_PLATFORM=offscreen $(OPENROAD) -exit -no_splash -gui \
+		CHANGED_WINDOWS=$(ECO2_CHECKS)/windows.tsv LAYOUT_IMAGE=$(ECO2_DIR)/eco2_region.png QT_QPA_PLATFORM=offscreen \
+		$(OPENROAD) -exit -no_splash -gui \
 		$(ECO2)/region_image.tcl > $(ECO2_LAYOUT)/logs/region_image.log 2>&1 || { tail -20 $(ECO2_LAYOUT)/logs/region_image.log; exit 1; }
 	grep "^marked" $(ECO2_LAYOUT)/logs/region_image.log
 	test $$(grep -c "^marked 5 spares of lane" $(ECO2_LAYOUT)/logs/region_image.log) -eq $(L4_LANES)
+	grep -q "^marked [0-9]* changed nets on the whole die" $(ECO2_LAYOUT)/logs/region_image.log
 
 # CHECKS ON THE ECO'S LAYOUT
 include $(ECO2)/checks.mk
+
+# HAND-OFF VIEWS
+include $(ECO2)/views.mk
+
+# DRC COVER
+include $(ECO2)/drc.mk
 
 # The spare check's faults on a made-up ECO of release 1.3's placed layout,
 # which CI has.
@@ -297,6 +306,36 @@ $(ECO2_CROSSINGS)/mtr_l4_eco2_%.tsv: FORCE | $(ECO2_ROUTED)
 eco2-crossings: $(L4_CROSSING_TABLES) $(ECO2_CROSSING_TABLES)
 	python3 scripts/check_crossings.py --release $(L4_CROSSING_TABLES) --grade $(ECO2_CROSSING_TABLES) --name eco2 \
 		--full-reduction 0 --latch-reduction 0 | tee $(ECO2_CROSSINGS)/check.txt
+
+# RELEASED LAYOUTS
+# The routed DEFs of release 1.3 (run release-1.3) and of ECO 2 (runs
+# eco2-trial to eco2-2), which release 1.4 keeps; the fault copies have one
+# character changed.
+L4_RELEASE_DEF_MD5 := 634e5bf411b24b161c73a39181ad51df
+ECO2_RELEASE_DEF_MD5 := cef20c04f05d470a5ac684ee9d8a57fc
+
+# $(call eco2_def_check,MD5,DEF,RELEASE)
+eco2_def_check = echo "$(1)  $(2)" | md5sum --check --quiet && echo "PASS $(2) is release $(3)'s DEF"
+
+.PHONY: check-eco2-release-defs check-eco2-release-defs-fault
+
+check-eco2-release-defs: $(ECO2_ROUTED)
+	@$(call eco2_def_check,$(L4_RELEASE_DEF_MD5),$(L4_FINAL).def,1.3)
+	@$(call eco2_def_check,$(ECO2_RELEASE_DEF_MD5),$(ECO2_FINAL).def,1.4)
+
+check-eco2-release-defs-fault: $(ECO2_ROUTED)
+	@mkdir -p $(ECO2_DIR)/release_def
+	for def in $(L4_FINAL) $(ECO2_FINAL); do \
+		sed '0,/^DESIGN mtr ;/s//DESIGN mtr  ;/' $$def.def > $(ECO2_DIR)/release_def/$$(basename $$(dirname $$(dirname $$def))).def; \
+	done
+	! cmp -s $(L4_FINAL).def $(ECO2_DIR)/release_def/l4.def
+	! cmp -s $(ECO2_FINAL).def $(ECO2_DIR)/release_def/l4_eco2.def
+	! ( $(call eco2_def_check,$(L4_RELEASE_DEF_MD5),$(ECO2_DIR)/release_def/l4.def,1.3) ) > $(ECO2_DIR)/release_def/l4.log 2>&1
+	grep -q "FAILED" $(ECO2_DIR)/release_def/l4.log
+	! ( $(call eco2_def_check,$(ECO2_RELEASE_DEF_MD5),$(ECO2_DIR)/release_def/l4_eco2.def,1.4) ) \
+		> $(ECO2_DIR)/release_def/l4_eco2.log 2>&1
+	grep -q "FAILED" $(ECO2_DIR)/release_def/l4_eco2.log
+	@echo "the DEF checks of releases 1.3 and 1.4 failed on changed copies"
 
 # SIGN-OFF
 signoff-eco2: eco2-layout $(ECO2_DESIGN) $(ECO2_SYNTH) $(MACRO_LIB) $(STACK_TECH_LEF)

@@ -3,6 +3,7 @@ source [file join [file dirname [info script]] ../../flow/settings.tcl]
 set def_file [setting_from_env LAYOUT_DEF build/l4_eco2/layout/10_eco.def]
 set record_file [setting_from_env SPARE_RECORD build/l4_eco2/layout/eco2_spares.tsv]
 set image_file [setting_from_env LAYOUT_IMAGE build/l4_eco2/eco2_region.png]
+set windows_file [setting_from_env CHANGED_WINDOWS build/l4_eco2/checks/windows.tsv]
 set image_margin 2.0   ;# um around a lane's spares and the pins of their nets
 set image_width 450
 
@@ -68,3 +69,40 @@ dict for {lane names} $spares {
   puts [format "marked %d spares of lane %s and %d nets in %.1f %.1f %.1f %.1f um: %s" [dict size $names] $lane \
     [dict size [dict get $nets $lane]] {*}$area $file]
 }
+
+# WHOLE DIE
+# Every net whose wiring differs from release 1.3's, as the changed windows
+# name them, over the whole layout.
+set channel [open $windows_file]
+set changed [dict create]
+foreach line [split [string trim [read $channel]] \n] {
+  set fields [split $line \t]
+  if {[string match #* $line] || [lindex $fields 0] eq "column"} {
+    continue
+  }
+  if {[llength $fields] != 10} {
+    error "unreadable line in $windows_file: $line"
+  }
+  foreach net [lindex $fields end] {
+    dict set changed $net 1
+  }
+}
+close $channel
+if {[dict size $changed] == 0} {
+  error "$windows_file names no changed net"
+}
+foreach net [dict keys $changed] {
+  if {[$block findNet $net] eq "NULL"} {
+    error "changed net $net is not in $def_file"
+  }
+  select -type Net -name $net -highlight 2
+}
+set file [file rootname $image_file]_die.png
+set die [$block getDieArea]
+file delete $file
+save_image -area [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {expr {double($value) / $units}}] \
+  -width 1200 $file
+if {![file exists $file]} {
+  error "no picture written to $file"
+}
+puts "marked [dict size $changed] changed nets on the whole die: $file"
