@@ -19,6 +19,11 @@ PNR := laypnr
 pnr_version = $(PNR) -version
 pnr_run = $(PNR) -no_init -no_splash -exit -threads $(THREADS)
 
+# Warnings of the shell's SPEF read: one line for each output pin on no net, and
+# one line a session for inputs on no net, with their count and the first pin
+pnr_open_output_warning := ^\[WARNING STA-0106\]
+pnr_open_inputs_warning := ^\[WARNING STA-9701\] ([0-9]+) instance\(s\) have an input on no net, first (\S+)\.$$
+
 # SIMULATOR
 SIM := poppy
 sim_version = $(SIM) --version
