@@ -55,8 +55,8 @@ check-eco2-views: check-eco2-view-release check-eco2-view-timing check-eco2-view
 	check-eco2-view-warnings check-eco2-view-compare check-eco2-views-fault
 
 # Release 1.0's pin and read checks, with the derivative's allowance for the
-# open spare outputs (STA-0106) in the SPEF reads and the shift models read
-# too, and the ports of every view with all six models.
+# open spare outputs in the SPEF reads and the shift models read too, and the
+# ports of every view with all six models.
 ECO2_VIEWS_READS := $(L4_VIEWS_READS) $(foreach corner,$(ECO2_VIEW_CORNERS),lib:mtr_shift_$(corner).lib:SS)
 ECO2_SPEF_READS := $(foreach corner,$(ECO2_VIEW_CORNERS),$(ECO2_VIEWS_LOGS)/read_spef_mtr_$(corner)_SS.log)
 
@@ -114,10 +114,11 @@ check-eco2-view-spares: eco2-views
 	$(call eco2_spare_check,$(ECO2_SPARE_LIST),$(ECO2_VIEWS)/mtr.def) | tee $(ECO2_VIEWS_LOGS)/spares.txt
 
 # WARNINGS
-# Each SPEF read warns once for every output on no net (STA-0106) and once
-# for inputs on no net (STA-9701). Only the outputs of the spares that the
-# ECO's list leaves open may be on no net.
-eco2_open_pins = python3 scripts/check_open_pins.py --log $(1) --list $(ECO2_SPARE_LIST)
+# Each SPEF read warns once for every output on no net and once for inputs on
+# no net. Only the outputs of the spares that the ECO's list leaves open may
+# be on no net.
+eco2_open_pins = python3 scripts/check_open_pins.py --log $(1) --list $(ECO2_SPARE_LIST) \
+	--output-warning '$(pnr_open_output_warning)' --inputs-warning '$(pnr_open_inputs_warning)'
 
 check-eco2-view-warnings: check-eco2-view-release
 	@for log in $(ECO2_SPEF_READS); do $(call eco2_open_pins,$$log) || exit 1; done
@@ -173,10 +174,11 @@ check-eco2-views-fault: eco2-views check-eco2-view-release l4-views
 	! cmp -s $(ECO2_SPARE_LIST) $(ECO2_VIEWS_FAULTS)/buffer_moved.tsv
 	! $(call eco2_spare_check,$(ECO2_VIEWS_FAULTS)/buffer_moved.tsv,$(ECO2_VIEWS)/mtr.def) > $(ECO2_VIEWS_FAULTS)/buffer_moved.log
 	grep "^FAIL every functional hold buffer of the list in the DEF as listed: 1 differ: hold" $(ECO2_VIEWS_FAULTS)/buffer_moved.log
-	sed '0,/^\[WARNING STA-0106\]/s//&\n&/' $(ECO2_VIEWS_LOGS)/read_spef_mtr_ss_SS.log > $(ECO2_VIEWS_FAULTS)/extra_null.log
+	sed '0,/$(pnr_open_output_warning).*/s//&\n&/' $(ECO2_VIEWS_LOGS)/read_spef_mtr_ss_SS.log > $(ECO2_VIEWS_FAULTS)/extra_null.log
 	! cmp -s $(ECO2_VIEWS_LOGS)/read_spef_mtr_ss_SS.log $(ECO2_VIEWS_FAULTS)/extra_null.log
 	! $(call eco2_open_pins,$(ECO2_VIEWS_FAULTS)/extra_null.log) > $(ECO2_VIEWS_FAULTS)/extra_null.txt
-	grep "^FAIL .*extra_null.log: 181 STA-0106 warnings for 180 open spare outputs" $(ECO2_VIEWS_FAULTS)/extra_null.txt
+	grep "^FAIL .*extra_null.log: 181 warnings of an output on no net for 180 open spare outputs" \
+		$(ECO2_VIEWS_FAULTS)/extra_null.txt
 	read -r spare pin net <<< "$$(awk -F'\t' '$$1 ~ /^spare_/ && $$7 != "-" && $$NF != "-" { split($$NF, pair, "[ =]"); \
 		print $$1, pair[1], pair[2]; exit }' $(ECO2_SPARE_LIST))"; test -n "$$net"; \
 		awk -v spare=" $$spare (" -v pin=".$$pin($$net)" -v open=".$$pin()" 'index($$0, spare) { inside = 1 } \
