@@ -961,6 +961,8 @@ The edit takes, for each lane, the group of its own column whose centre lies nea
 A register's value is taken from its QN net or from a buffer behind it, whichever lies nearest the group with no wire above M4, so that no net with wire above M4 gains a load where another net carries the same value.
 The buffers behind a QN are the hold buffers on the scan path to the next flop's scan input, so in six of the 16 taps of run eco2-trial a functional path now runs through scan-path buffers.
 The proof and the scan shift cover both uses, but a later change to those buffers changes the function too.
+The route stage therefore traces each spare input back to its driver, sets ``dont_touch`` on the seven buffers that it passes on the way from a register (the tap of lane 0's ``m2_color[1]`` runs through two), and lists them. The ECO's spare list carries them as rows of group ``-``, and the spare check holds them to their places and nets.
+The flag lives in the saved database only, since the DEF has none, so the routed DEF is unchanged by it.
 
 .. list-table::
    :header-rows: 1
@@ -1003,6 +1005,17 @@ The new paths run one or two gates from a flop, and the frozen ECO stage that re
 In run eco2-trial the worst was 13.3 ps at FF in both modes, at lane 2's ``ac_aware`` (24.0 ps before the edit), where ``m2_color[1]`` reaches the OAI21 straight from its QN.
 Setup at the edited endpoints fell by at most 70.6 ps (lane 3's ``ac_aware`` at SS), and its worst is 722.5 ps, at lane 3's ``up_color[1]``.
 No repair was needed.
+
+Masks, views and DRC
+~~~~~~~~~~~~~~~~~~~~
+
+The per-layer XOR compares the text labels of every layer as well as its shapes, and fails on any label that differs, since the ECO keeps every port and pin.
+The hand-off views (``make eco2-views``) are release 1.3's set written from the ECO's layout by the same stages, with timing models of the shift mode beside the functional ones, so that the models can be compared with flat timing in both modes, and with the XOR's table of layers.
+Their checks (``make check-eco2-views``) are release 1.3's, with the comparison of models and flat timing at SS, TT and FF in both modes, hold timed from the views alone with the edited endpoints' own figures, the spare list against the DEF, and the views compared file by file with release 1.3's, where the LEF must come out equal.
+The SPEF reads warn once for each output pin on no net and once for inputs on no net. The warning count holds the first to the spare outputs that the ECO's list leaves open, 180, and the second to none, so a pin that the edit left floating fails it.
+Each check fails once on a faulty input: release 1.3's nine faults on the ECO's views, a shift model with a late setup arc, a netlist with a used spare's input left open, a list with a functional hold buffer moved, and a LEF with a pin moved.
+``make eco2-drc-cover`` runs the seeded draws 3 to 5 side by side on the ECO's final layout, each in a folder of its own, and takes sign-off's own draw from the whole sign-off run. It finds the windows that each draw read, and fails unless every window of the changed-window list is read by a draw that passed with no marker in a judged rule. Each draw must have read the ECO's own GDS and DEF, by the checksums in its report.
+``make check-eco2-drc-cover-fault`` shows it failing on a list with one window that no draw reads.
 
 How it is made
 ~~~~~~~~~~~~~~
