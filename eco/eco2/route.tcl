@@ -134,13 +134,13 @@ foreach line $record_lines {
   incr taps
   set register [string map {\\ {}} [$inst getName]]
   regexp {g_lane\[(\d+)\]} $register -> lane
-  foreach {buffer output input} $chain {
+  foreach {buffer buffer_output buffer_input} $chain {
     $buffer setDoNotTouch 1
     set box [$buffer getBBox]
     lappend buffer_rows [list [$buffer getName] [[$buffer getMaster] getName] \
       [format %.3f [ord::dbu_to_microns [$box xMin]]] [format %.3f [ord::dbu_to_microns [$box yMin]]] \
       [dict get $def_orient [$buffer getOrient]] [dict get $def_status [$buffer getPlacementStatus]] \
-      "lane $lane" [$input getName] $output $register $spare/$pin]
+      "lane $lane" [$buffer_input getName] $buffer_output $register $spare/$pin]
     puts "ECO: functional hold buffer [$buffer getName] ([[$buffer getMaster] getName]) between $register/QN and $spare/$pin"
   }
 }
