@@ -133,7 +133,7 @@ ECO2_COMPARED_VIEWS := mtr.lef mtr.gds mtr.v mtr_physical.v mtr.def mtr_func.sdc
 eco2_against_release = for view in $(ECO2_COMPARED_VIEWS); do \
 		test -s $(L4_VIEWS)/$$view && test -s $(1)/$$view || { echo "FAIL $$view missing"; exit 1; }; \
 		if cmp -s $(L4_VIEWS)/$$view $(1)/$$view; then echo "same $$view: equal to release 1.3's"; \
-		else lines=$$(diff $(L4_VIEWS)/$$view $(1)/$$view | grep -c '^[<>]'); \
+		else lines=$$(diff $(L4_VIEWS)/$$view $(1)/$$view | grep -c '^[<>]' || true); \
 			echo "diff $$view: differs from release 1.3's$$( [ $$lines -gt 0 ] && echo " in $$lines lines" || echo ", as binary files")"; fi; \
 	done > $(2); cat $(2); grep -q "^same mtr.lef:" $(2) || { echo "FAIL $(1)/mtr.lef differs from release 1.3's"; exit 1; }
 
