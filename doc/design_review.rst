@@ -207,7 +207,7 @@ Rows X1 to X5 come from that review.
      - Each DRC draw reads 36 of the 117 windows. In run l4-drc-cover the lane windows were read by 13 to 46 of 64 draws, so one draw reads an edited window about half the time and almost never all of them, on metal that goes into 32 copies.
      - medium
      - The windows that the ECO's changed wires cross are listed from the routed DEF, and seeded draws run until every one of them has been read with no marker in a judged rule.
-     - the window list of run eco2-trial, and sign-off's draw with draws 3 to 5 in run eco2-drc-draws, which read all 24 with no marker in a judged rule; the make target that repeats them comes with the DRC cover of release 1.4
+     - the window list of run eco2-trial, sign-off's draw with draws 3 to 5 in run eco2-drc-draws, which read all 24 with no marker in a judged rule, and ``make eco2-drc-cover``, which repeats them on the final layout and fails on a window that no draw reads (``make check-eco2-drc-cover-fault``), in run release-1.4
    * - X3
      - ECO 1's route script routes on M2 to M7 and takes up each touched net whole, and the detailed router may route neighbours again. A frozen ``layers`` item compares every net's wires on a layer, so M6 and M7 carry signal nets too, not only the grid.
      - medium
@@ -217,7 +217,7 @@ Rows X1 to X5 come from that review.
      - The spare stage leaves ``dont_touch`` on every spare and tie net, and the database refuses to connect or disconnect such pins, so the edit stops at its first spare. After the edit the spare check's rule that every spare output is open fails, and the views' warning count expects one STA-0106 warning for each of the 200 spares.
      - medium-low
      - The edit clears ``dont_touch`` on the chosen spares and the tie nets that they leave, and nowhere else. The spare check and the warning count read the ECO's spare list, in which used spares are marked with their connections and all others must stay tied and open.
-     - the ECO's spare check with its faults (``make check-eco2-spares``, ``make check-eco2-spares-fault``) in run eco2-1; the views' checks on the ECO's layout come with release 1.4
+     - the ECO's spare check with its faults (``make check-eco2-spares``, ``make check-eco2-spares-fault``) in run eco2-1, and the views' warning count, which holds the SPEF reads to one warning of an output on no net for each of the 180 spares that the ECO's list leaves open and to no input on no net, shown failing on a netlist with a used spare's input left open (``make check-eco2-views``), in run release-1.4
    * - X5
      - The frozen ECO stage that repairs hold to 10 ps is not run, and each lane gains short paths from ``ac_color`` to ``up_color`` and from ``m2_color`` to ``ac_aware``. In ECO 1 one added gate cost 5.8 ps at FF, and release 1.3 leaves 11.1 ps to the top.
      - low

@@ -1,9 +1,9 @@
 Barrhead-MTR integration notes
 ==============================
 
-The chip places 32 copies of Barrhead-MTR's four-lane derivative (release 1.3) for its 128 ports, each copy beside the match stage of four 400G ports.
+The chip places 32 copies of Barrhead-MTR's four-lane derivative for its 128 ports, each copy beside the match stage of four 400G ports: release 1.3, and release 1.4, which is release 1.3 with metal-only ECO 2.
 A copy is a hard block on the stack cut to M7, 125.064 x 85.320 um, with all signal pins on its south edge, facing the match stages of its four ports.
-The next section, "Release 1.3: the four-lane derivative", gives that copy: its views, pins, power, spare cells and hold, with figures from run release-1.3.
+The next section, "Release 1.3: the four-lane derivative", gives that copy: its views, pins, power, spare cells and hold, with figures from run release-1.3. The section after it, "Release 1.4: ECO 2 on the copies", gives what release 1.4 changes and what a top that holds release 1.3 must take again.
 The ports and registers are specified in the interface note.
 
 Releases 1.0 to 1.2 have five lanes, 139.428 x 93.960 um a copy, and 26 copies of them would cover the 128 ports with two lanes of the last one unused ("Lane count").
@@ -168,12 +168,19 @@ In the session that writes the FF model, whose constraints leave out the ports' 
 That is all the margin the block leaves for the top.
 As for the other releases, the top should time at least one copy flat, with the routed netlist and its parasitics, before it trusts the models for hold.
 
-Release 1.4 in progress: ECO 2 on the copies
----------------------------------------------
+Release 1.4: ECO 2 on the copies
+--------------------------------
 
-Release 1.4 makes a request with input color 3 exempt (green, no tokens taken), for the match stage's control and management packets (interface note, "Release 1.4: exempt requests").
-It is a metal-only ECO on release 1.3's routed layout that joins 20 of its spare cells, five in one group of each lane column (``l0g0``, ``l1g0``, ``l2g1`` and ``l3g0``), and no cell is added, moved or resized.
-The chip's 32 copies therefore keep their base masks. The per-layer XOR of the ECO's GDS against release 1.3's (run eco2-trial, ``make eco2-mask-xor``) gives the masks to re-cut:
+Release 1.4 (level ``mtr_l4_eco2``) makes a request with input color 3 exempt (green, no tokens taken), for the match stage's control and management packets (interface note, "Release 1.4: exempt requests").
+It is a metal-only ECO on release 1.3's routed layout that joins 20 of its spare cells, five in one group of each lane column (``l0g0``, ``l1g0``, ``l2g1`` and ``l3g0``), and no cell is added, removed, moved or resized.
+Everything in the section on release 1.3 holds for it, except what this section gives.
+Figures in this section come from run release-1.4 and the views built in it.
+
+Masks
+~~~~~
+
+The chip's 32 copies keep their base masks.
+The per-layer XOR of the ECO's GDS against release 1.3's (``make eco2-mask-xor``, written into the views as ``mtr_mask_layers.tsv``) gives the masks to re-cut:
 
 .. list-table::
    :header-rows: 1
@@ -187,8 +194,116 @@ The chip's 32 copies therefore keep their base masks. The per-layer XOR of the E
    * - M7, V6, M1, V0 and every layer in the cells
      - unchanged
 
+The XOR compares the text labels of every layer too: both files hold the same 648,612 labels, the port labels on M5 and M7 among them.
 Ports, pins, the outline, the clock trees and the grid are release 1.3's, so the top's floorplan and wiring to the copies do not change.
-The ECO's views, with its spare list marking the spares it used and their connections, come with release 1.4.
+
+Spare cells
+~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Spares
+     - Count
+   * - Used by ECO 2
+     - 20: in each lane, two INVx2, one OAI21x1 and two NOR2x1 of one group
+   * - Left for a later ECO
+     - 180: 32 INVx2, 40 NAND2x1, 32 NOR2x1, 20 BUFx2, 20 AOI21x1, 16 OAI21x1 and 20 AOI22x1, each still tied and open
+   * - Tie cells
+     - 60, all kept; each still holds some spare inputs low
+
+``mtr_spares.tsv`` of release 1.4 is release 1.3's list with a column ``connections``, which gives each used spare's pins as ``PIN=NET`` and ``-`` for every cell left as it was.
+Its last rows, of group ``-``, are the functional hold buffers below.
+The spare-cell check and the views' warning count read this list.
+
+Functional hold buffers
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The edit takes a register's value from its QN net or from a buffer behind it, whichever lies nearer the spare group.
+In six of its 16 register taps the value comes through hold buffers of the scan path, which since carry function as well as the shift path.
+A later ECO or hold repair must not remove, resize or bypass these seven cells, or it changes the function:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Buffer
+     - Cell
+     - Register behind it
+     - Spare input it feeds
+   * - ``hold5742``
+     - BUFx2
+     - lane 0 ``ac_color[1]``
+     - ``spare_l0g0_nor2x1_0/A``
+   * - ``hold3514``
+     - BUFx4
+     - lane 0 ``ac_color[0]``
+     - ``spare_l0g0_nor2x1_0/B``
+   * - ``hold4453``, then ``hold7181``
+     - BUFx4, BUFx2
+     - lane 0 ``m2_color[1]``
+     - ``spare_l0g0_oai21x1_0/A1``
+   * - ``hold5824``
+     - BUFx2
+     - lane 1 ``ac_color[1]``
+     - ``spare_l1g0_nor2x1_0/A``
+   * - ``hold6290``
+     - BUFx2
+     - lane 2 ``ac_color[0]``
+     - ``spare_l2g1_nor2x1_0/B``
+   * - ``hold5672``
+     - BUFx2
+     - lane 2 ``m2_color[0]``
+     - ``spare_l2g1_oai21x1_0/A2``
+
+The ECO's route stage finds them by tracing each spare input back to its driver, sets ``dont_touch`` on them in the saved database (``10_eco.odb``) and lists them.
+The DEF carries no such flag, so it stays byte for byte as routed; a flow that starts from the DEF or the netlist must set the flag itself.
+
+Views
+~~~~~
+
+``make eco2-views`` builds the ECO's views into ``build/l4_eco2/views``, by release 1.3's stages on the ECO's routed layout, and ``make check-eco2-views`` checks them.
+The set is release 1.3's (``mtr.gds``, ``mtr.lef``, ``mtr_ss.lib``, ``mtr_tt.lib``, ``mtr_ff.lib``, ``mtr.v``, ``mtr_physical.v``, the three SPEF files, ``mtr_func.sdc``, ``mtr_shift.sdc``, ``mtr.def`` and ``mtr_spares.tsv``), with three files more:
+``mtr_shift_ss.lib``, ``mtr_shift_tt.lib`` and ``mtr_shift_ff.lib``, timing models of the shift mode written as the functional ones are, and ``mtr_mask_layers.tsv``, the per-layer XOR.
+
+The checks are release 1.3's, run on these views, with the comparison of models and flat timing taken to every corner and both modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - LEF pins against the layout, ports and directions of every view, each view read in a session of its own
+     - pass, the six models among them
+   * - Models against flat timing, SS, TT and FF, functional and shift mode
+     - every arc within 5 ps; the largest difference is 1.15 ps, the fall delay to ``scan_out[0]`` at TT, in both modes
+   * - Hold inside the block from the views alone, both modes, three corners
+     - 12.0 ps at FF, 18.9 ps at TT and 29.0 ps at SS, as release 1.3
+   * - Hold at the edited endpoints with the views' constraints
+     - 13.3 ps at worst, at lane 2's ``ac_aware`` at FF
+   * - The spare list against the DEF
+     - pass: 20 used spares with their 56 pins, 180 left tied and open, 60 tie cells, 7 functional hold buffers in place
+   * - Unconnected-pin warnings of the three SPEF reads
+     - 180 warnings of an output on no net in each, one for each open spare output of the list, and no warning of an input on no net
+   * - Each view against release 1.3's file of the same name
+     - ``mtr.lef``, ``mtr_func.sdc`` and ``mtr_shift.sdc`` equal; the GDS, netlists, DEF, SPEF files and models differ
+
+Each check is shown failing once on a faulty input: release 1.3's nine faults, run on the ECO's views, and four more, a shift model with a setup arc 10 ps late, a netlist with one used spare's input left open (the warning count then fails on the input on no net), a spare list with a functional hold buffer a site east, and a LEF with a pin moved, against release 1.3's.
+
+Hold
+~~~~
+
+Hold at the edited endpoints (``ac_aware`` and ``up_color[1]`` of each lane) is 13.3 ps at worst, at lane 2's ``ac_aware`` at FF, both in the ECO's endpoint report and with the views' constraints.
+Sign-off, with its own extraction, gives 11.0 ps at that pin, and it is the block's worst hold in sign-off (11.1 ps in release 1.3).
+From the views alone the block's worst hold is 12.0 ps at FF, elsewhere, as in release 1.3.
+As before, the top should time at least one copy flat before it trusts the models for hold.
+
+Taking release 1.4 into a top that holds release 1.3
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Take again: the GDS for the merge, both netlists (for LVS, flat timing and test), the three SPEF files, the functional models, and the DEF and spare list, from which a later ECO starts. The shift models are new.
+- Keep: the LEF and both constraint files, which are equal to release 1.3's. The floorplan, the placement of the 32 copies, their pin access and their supply connections do not change.
+- Run again at the top: flat timing of at least one copy at FF for hold, DRC and LVS on the merged GDS, and the test patterns, since 20 spare gates joined the logic and seven scan-path buffers now carry function; the scan chains and their order are release 1.3's.
+- Re-cut for each of the 32 copies the masks of M2 to M6 and V1 to V5 only.
 
 Views of release 1.0
 --------------------

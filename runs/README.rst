@@ -276,3 +276,12 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0
      - as eco2-1
+   * - `release-1.4 <release-1.4.rst>`_
+     - 9285705, clean checkout (a first attempt from fbe48bf stopped in the routed checks; a second, from 9285705, lost its build with the machine during ``--release``)
+     - Release 1.4: ``make signoff`` with all five configurations, then ``mtr_l4_eco2`` with ``--release``, ECO 2's views with their checks and its DRC cover; SIGNOFF PASS with nothing open
+     - +63.2
+     - 0.0
+     - +11.0 (FF)
+     - 0
+     - 0 (24 of 24 changed windows read)
+     - 4,011.3 cells, 62.9% in sign-off
