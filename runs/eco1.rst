@@ -43,7 +43,7 @@ The first proof of the edited netlist against the patched RTL, in one job with t
 The stages describe the structure of their own synthesis, and the edited layout keeps that of release 1.0's.
 The proof now goes through the patched synthesis: the patched RTL against its synthesized netlist with that synthesis' stages, then that netlist against the edited netlist.
 Both jobs pass, in 28 s together (``make eco1-equiv``).
-With the edit moved to ``res_color`` behind ``wb_configured``, the second job fails (``eqcheck via_netlist exit 1``), and the script stops on a register that it cannot find (``make check-eco1-fault``).
+With the edit moved to ``res_color`` behind ``wb_configured``, the second job, the netlist's proof against the patched synthesis, fails with one point not equivalent, and the script stops on a register that it cannot find (``make check-eco1-fault``).
 
 Frozen check
 ------------

@@ -139,8 +139,8 @@ check-eco1-fault: $(ECO1_START).odb $(ECO1_SYNTH)
 		$(ECO1_FAULTS)/res_color/logs/eco1_edit.log
 	! $(call equiv_run_on,$(ECO1_FAULTS)/res_color/eco1_edit.v,$(ECO1_SYNTH_DIR)/stages,$(ECO1_FAULTS)/res_color/equiv,$(ECO1_RTL),$(ECO1_SYNTH)) \
 		> $(ECO1_FAULTS)/res_color/equiv.log 2>&1
-	grep "^eqcheck job rtl_via: PASS" $(ECO1_FAULTS)/res_color/equiv.log
-	grep "^eqcheck job: FAIL, eqcheck via_netlist exit 1 " $(ECO1_FAULTS)/res_color/equiv.log
+	grep "$(equiv_reference_passed)" $(ECO1_FAULTS)/res_color/equiv.log
+	grep "$(equiv_netlist_failed)" $(ECO1_FAULTS)/res_color/equiv.log
 	! $(eco1_env) LAYOUT_DIR=$(ECO1_FAULTS)/missing ECO_FLAG=ac_configured_copy \
 		$(layout_shell) $(ECO1)/edit.tcl > $(ECO1_FAULTS)/missing/logs/eco1_edit.log 2>&1
 	grep "ECO: no register g_lane\[0\].u_lane.ac_configured_copy" $(ECO1_FAULTS)/missing/logs/eco1_edit.log
