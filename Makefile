@@ -52,6 +52,8 @@ include grade/1g/crossings.mk
 -include derivative/l4/l4.mk
 # ECO 2 builds on the derivative's sources and layout.
 -include eco/eco2/eco2.mk
+# The power-recovery release starts from ECO 2's sources and compares with its layout.
+-include derivative/l4_lp/lp.mk
 
 # STACK
 $(STAMP_DIR)/stack.sha: FORCE
@@ -137,7 +139,7 @@ ci: tools-present unit bench check-stack-fault layout check-floorplan check-floo
 	equiv-place eco1-unit eco1-bench 1g-bench 1g-early check-1g-floorplan-fault 1g-equiv-place \
 	l4-bench l4-early check-l4-floorplan-fault l4-equiv-place check-l4-spares-place check-l4-spares-fault \
 	eco2-unit eco2-bench check-eco2-bench-fault check-eco2-proof-fault check-eco2-edit-fault check-eco2-spares-fault-placed \
-	check-eco2-windows-fault
+	check-eco2-windows-fault lp-bench lp-early lp-equiv-place check-lp-equiv-release-fault
 
 # The placed netlist against the RTL.
 equiv-place: $(LAYOUT_DIR)/6_place_repair.v $(SYNTH_NETLIST)
@@ -156,17 +158,20 @@ SIGNOFF_FLAGS ?=
 # on a faulty copy. Release 1.0's hand-off views, the derivative's and ECO 2's
 # are built and checked, each check failing once on a faulty view, and the
 # DEFs of releases 1.3 and 1.4 held to their checksums; ECO 2's DRC draws
-# must read every window that its changed wires cross.
+# must read every window that its changed wires cross. The power-recovery
+# release is signed off with its own checks, its proofs against release 1.4's
+# RTL and its own, and the power breakdowns of release 1.4 and of its layout.
 signoff: signoff-mtr check-release-def signoff-eco1 eco1-checks signoff-1g 1g-checks 1g-crossings \
 	signoff-l4 l4-checks l4-crossings check-l4-spares signoff-eco2 check-eco2-release-defs eco2-checks eco2-crossings \
-	routed-checks
+	signoff-lp lp-checks lp-crossings check-lp-spares routed-checks
 
 routed-checks: check-eco-repair check-eco-fault check-clock-tree-fault check-gds-fault check-sources \
 	views check-views check-views-fault scan-shift-fault reset-x-fault vt-share-fault equiv \
 	eco1-equiv-final check-eco1-fault check-release-def-fault check-1g-crossings-fault check-l4-crossings-fault l4-equiv \
 	l4-views check-l4-views eco2-equiv-final eco2-endpoints check-eco2-endpoints-fault \
 	check-eco2-spares-fault-eco check-eco2-xor-fault eco2-image eco2-views check-eco2-views eco2-drc-cover \
-	check-eco2-drc-cover-fault check-eco2-release-defs-fault
+	check-eco2-drc-cover-fault check-eco2-release-defs-fault lp-equiv-release check-lp-equiv-release-fault lp-equiv \
+	lp-breakdown check-lp-breakdown-fault lp-layout-breakdown
 
 # RELEASED LAYOUT
 # The DEF of run release-1.0; the fault copy has one character changed.

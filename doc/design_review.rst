@@ -223,3 +223,43 @@ Rows X1 to X5 come from that review.
      - low
      - The edited endpoints keep at least 10 ps of hold at every corner in both modes, measured by the ECO's endpoint report, with repairs from spare buffers or inverter pairs only.
      - the endpoint report before and after the edit (``make eco2-endpoints``, shown failing by ``make check-eco2-endpoints-fault``) in run eco2-trial, and hold at FF in sign-off in run eco2-1
+
+The section of the plan on release 1.5 was reviewed from the statement of work, the whole plan and the project as built.
+The review looked for faults in ordinary operation, at limits, errors and mode changes, and against the budgets.
+It found the plan's figures consistent (21.25 = 12.01 + 2.85 + 0.035 + 6.35 mW), found that the DRC deck's only rule on threshold flavours is a layer overlap, so mixed flavours add no class of error, and that fewer cells can only help the SLVT share, grid share, drop, utilization and slew.
+Rows P1 to P5 come from that review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 36 8 31 20
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A power goal fixed before anything was measured (19.85 mW, 1.40 mW off our 9.24 mW) can't be relaxed once locked. By the kit's Liberty the flip-flops' clock pins take 2.5 to 3.0 mW for about 5,000 flip-flops at 800 MHz, and the workload keeps every stage's clock gate open, so the plausible savings are 0.6 to 1.1 mW.
+     - high
+     - A breakdown of release 1.4's power and a trial of each lever come first. The goal on ``power_mw`` is set from what they measure and locked before closure, as the derivative's outline was.
+     - the breakdown of run lp-breakdown (``make lp-breakdown``, shown failing by ``make check-lp-breakdown-fault``), the lever trials of run lp-trial, and the goal proposed from them in run lp-1
+   * - P2
+     - At FF the kit's RVT BUFx2 is only about 1.2 times slower than LVT, so it does not replace a chain of hold buffers. Release 1.0's hold buffers sat mostly at the register files' write inputs, which need 50 ps of hold, and a scan hop inside one clock leaf needs no buffer at all.
+     - medium
+     - No flavour swap of hold buffers. The breakdown gives register-file inputs a class of their own, and the first lever clocks the register files earlier within the 30 ps macro check.
+     - the hold-buffer classes of runs lp-breakdown, lp-trial and lp-1, and the macro clock check (``make lp-checks``)
+   * - P3
+     - The frozen tree stage builds the tree, pads the crossing and repairs hold in one script, so a restitch after it leaves the old hop buffers switching and the route stage buffers the new hops. The stage passes only the buffer list, root and skew to the tree builder, so settings can't ask for other clusters.
+     - medium
+     - The release has its own tree stage, which repeats the frozen steps in order with its changes, with the chains fixed before the hold repair. The README lists it as repeated frozen code.
+     - the release's flow (``derivative/l4_lp/tree.tcl``) and the hold-buffer counts of runs lp-trial and lp-1
+   * - P4
+     - Releases 1.3 and 1.4 leave 11.1 and 11.0 ps of hold in sign-off, and the FF model reads 0.7 ps less, so a goal of 10 ps lets a layout leave the top about 9.3 ps. A shorter tree clocks every copy's port registers 25 to 35 ps earlier than the chip's tree was balanced for, and nothing held the insertion.
+     - medium
+     - The locked goal on ``hold_slack_ns`` is 11 ps. A shorter tree is padded at its root back to release 1.4's insertion, and a goal on ``clock_latency_ns`` near release 1.4's joins the lock with the power goal.
+     - the hold goal in sign-off, the insertion padding of the tree stage, and ``clock_latency_ns`` in runs lp-trial and lp-1
+   * - P5
+     - Only the workload was to be locked. At SS the kit's switching energy is about 0.8 of TT's, so our share would fall to about 7.8 mW with no change to the design, and a window of the run could pick its quietest part.
+     - low
+     - The locked limits fix the power's workload and its corner (TT). A goal on ``workload_ns`` equal to release 1.4's joins the lock with the power goal.
+     - the locked limits, held by the lock check, and ``workload_ns`` in runs lp-breakdown and lp-1

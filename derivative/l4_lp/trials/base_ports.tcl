@@ -1,0 +1,1 @@
+# Every lever off, with the release's hold settings

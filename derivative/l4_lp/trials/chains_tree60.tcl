@@ -1,0 +1,4 @@
+# Levers 2 and 3, with leaves at 60 ps
+set chains_by_leaf 1
+set tree_max_slew 60
+set tree_buffers {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L}

@@ -1,0 +1,2 @@
+# Lever 4: power recovery after setup repair
+set recover_power 100
