@@ -69,3 +69,17 @@ mtr_l4_eco2,setup_slack_ns,0.063164
 mtr_l4_eco2,synth_cells,20098
 mtr_l4_eco2,timed_endpoints,23302
 mtr_l4_eco2,wire_length_um,138568
+mtr_l4_lp,bench_latency_cycles,9
+mtr_l4_lp,bench_updates_per_cycle,4
+mtr_l4_lp,cell_area_um2,3841.03
+mtr_l4_lp,core_area_um2,10037.1
+mtr_l4_lp,die_area_um2,10670.5
+mtr_l4_lp,excepted_endpoints,0
+mtr_l4_lp,exceptions,2
+mtr_l4_lp,hold_slack_ns,0.011967
+mtr_l4_lp,period_ns,1.25
+mtr_l4_lp,power_mw,19.9652
+mtr_l4_lp,setup_slack_ns,0.119491
+mtr_l4_lp,synth_cells,20039
+mtr_l4_lp,timed_endpoints,23312
+mtr_l4_lp,wire_length_um,137523

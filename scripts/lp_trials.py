@@ -52,8 +52,12 @@ def main():
     arguments = parser.parse_args()
 
     layouts = {"release 1.4": read_layout("release 1.4", arguments.release)}
+    unfinished = []
     for entry in arguments.trials:
         name, _, text = entry.partition("=")
+        if not Path(text.partition(":")[0]).exists():
+            unfinished.append(name)
+            continue
         layouts[name] = read_layout(name, text)
     if arguments.against not in layouts:
         fail(f"no trial {arguments.against} to count from")
@@ -77,6 +81,10 @@ def main():
               + f" {figures['clock_latency_ns'] * 1000:6.1f} {figures['clock_skew_ns'] * 1000:5.1f}"
               f" {figures['port_skew_ns'] * 1000:5.1f} {figures['setup_slack_ns'] * 1000:6.1f}"
               f" {figures['hold_slack_ns'] * 1000:5.1f}")
+    for name in unfinished:
+        print(f"FAIL trial {name} did not finish: no breakdown")
+    if unfinished:
+        sys.exit(1)
 
 
 if __name__ == "__main__":

@@ -268,14 +268,17 @@ lp-trial-one: lp-trial-signoff
 	$(MAKE) --no-print-directory lp-layout-breakdown LP_TRIAL=$(LP_TRIAL) THREADS=$(THREADS)
 
 lp-trial-%: FORCE
+	rm -f $(LP_DIR)/trial/$*/breakdown/mtr_l4_lp.tsv
 	$(MAKE) --no-print-directory lp-trial-one LP_TRIAL=$* THREADS=$(LP_TRIAL_THREADS) > $(LP_DIR)/trial/$*.log 2>&1 || \
 		{ tail -20 $(LP_DIR)/trial/$*.log; exit 1; }
 
+# A trial that stops in a stage does not stop the others. The table lists it
+# as unfinished, and the target then fails.
 lp-trial: lp-breakdown
 	@mkdir -p $(LP_DIR)/trial
 	$(MAKE) --no-print-directory lp-synth LP_TRIAL=base
 	$(MAKE) --no-print-directory lp-synth LP_TRIAL=rtl
-	$(MAKE) --no-print-directory -j 4 $(addprefix lp-trial-,$(LP_TRIALS))
+	$(MAKE) --no-print-directory -k -j 4 $(addprefix lp-trial-,$(LP_TRIALS)) || true
 	python3 scripts/lp_trials.py --release $(LP_BREAKDOWN)/release_1.4.tsv:$(LP_BREAKDOWN_SIGNOFF) --against base_ports \
 		$(foreach trial,$(LP_TRIALS),$(trial)=$(LP_DIR)/trial/$(trial)/breakdown/mtr_l4_lp.tsv:$(BUILD)/signoff/lp-trial-$(trial)) \
 		| tee $(LP_DIR)/trial/table.txt
