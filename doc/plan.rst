@@ -1032,3 +1032,112 @@ Run time
 
 The edit takes about 2 s, the proof 34 s, the route 20 s (0.9 s of it in the detailed router) and the endpoint report about 40 s for both layouts, on four threads.
 A full sign-off of ``mtr_l4_eco2`` takes 17 to 23 minutes at four threads, and ``make signoff`` with all five configurations and their checks took 129 minutes from a clean clone (run eco2-2). CI, with ECO 2's bench, unit benches and the faults that need no routed layout, took 21 minutes.
+
+Release 1.5: power recovery on the derivative
+---------------------------------------------
+
+The chip places 32 copies of the derivative, so each milliwatt of one copy is 32 mW of the chip.
+Release 1.5 is the chip's next base-layer revision of the meter: release 1.4's function (ECO 1 and ECO 2 in the RTL), four lanes and nine cycles, in release 1.3's outline, pins, grid, spares and clock insertion, laid out again for power.
+Its level and configuration are named ``mtr_l4_lp`` (``signoff/mtr_l4_lp.toml``, which includes the locked ``signoff/mtr_l4_lp.limits.toml``), its files are in ``derivative/l4_lp``, its results in ``build/l4_lp`` and its make targets are ``lp-*``.
+Releases 1.0 to 1.4 stay as they are and keep SIGNOFF PASS with their DEFs unchanged.
+
+What it keeps
+~~~~~~~~~~~~~
+
+- Release 1.4's function and every port's behaviour, with nine cycles of latency and four updates a cycle. The bench is the locked bench with its three locked patches, and changes in nothing.
+- Release 1.3's die, pin places and order, macro places, power grid and feed points (``signoff/mtr_l4.sources.toml``). The configuration's ``[frozen]`` table starts from release 1.4's routed DEF and keeps ports, pins, pin order and outline, so sign-off shows the drop-in.
+- The 200 spare cells and 60 ties of release 1.3, all open, for a later metal-only ECO.
+- The clock insertion of release 1.4 (``clock_latency_ns`` 0.1868 ns), to which the chip's tree is balanced. A shorter tree is padded at its root back to it.
+- At least 11 ps of hold in sign-off at every corner in both modes, what releases 1.3 and 1.4 leave the top. The margin to the top is not spent on power.
+
+How power is measured
+~~~~~~~~~~~~~~~~~~~~~
+
+Power is sign-off's ``power_mw``: the final netlist with extracted parasitics, on the bench's whole ``workload`` run at the TT corner, with the register files at the assumed 1.5 mW each.
+The locked limits fix the workload and the corner, and no window is set, so every figure compares with release 1.4's 21.25 mW (``workload_ns`` 5,960).
+Of release 1.4's 21.25 mW, 12.01 mW is the eight register files and 9.24 mW is ours.
+
+``make lp-breakdown`` splits sign-off's per-instance power by classes found by query on the routed database: register files, clock buffers and clock gates, flip-flops, hold buffers by the path that they serve (register-file input, scan hop, functional, port), spare and tie cells, and other logic.
+The script fails unless the groups sum to sign-off's ``power_mw`` within 1%. The register files' stated 1.5 mW is not in sign-off's table, so it is added as a row of its own.
+Release 1.4's breakdown (run lp-breakdown) is:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 44 14 14 14
+
+   * - Group
+     - Cells
+     - mW
+     - Share
+   * - Register files
+     - 8
+     - 12.012
+     - 56.5%
+   * - Flip-flops
+     - 5,474
+     - 5.072
+     - 23.9%
+   * - Clock buffers and clock gates
+     - 389
+     - 2.848
+     - 13.4%
+   * - Hold buffers (register-file input, scan hop, functional, port)
+     - 5,415 (115, 2,868, 2,072, 360)
+     - 0.381
+     - 1.8%
+   * - Spare and tie cells
+     - 260
+     - 0.003
+     - 0.0%
+   * - Other logic
+     - 15,917 with no fill or taps
+     - 0.933
+     - 4.4%
+
+The flip-flops and the clock network are 7.9 mW of our 9.24 mW, while the hold buffers are 0.38 mW and those at the register files' inputs 0.01 mW.
+The derivative's tree already clocks each register file 5 to 24 ps before the register mean at SS, so their 50 ps of hold costs few buffers.
+The 512 configured flags (128 a lane) are the largest group of flops on the free-running clock, 0.51 mW, although they change only at a reset or a configuration write.
+
+Sources
+~~~~~~~
+
+The sources are the frozen RTL with ECO 1's, the derivative's and ECO 2's patches, in that order, then the release's own ``derivative/l4_lp/rtl.patch``, applied to a copy in ``build/l4_lp/src``.
+The patch puts the configured flags of each lane behind a clock gate of their own (``configured_gate``), opened by the core reset or a configuration write, the two events that can change them.
+It keeps every register and its value at every edge, so the release's synthesis is proved equal to release 1.4's RTL, through release 1.4's synthesis (``make lp-equiv-release``).
+``make check-lp-equiv-release-fault`` shows the proof failing on a copy whose gate leaves out the reset, where a reset no longer clears the flags.
+
+Levers
+~~~~~~
+
+Each lever was tried alone on a trial layout from release 1.4's sources, and the RTL lever on the release's, and judged by the hold buffers by class, tree cells, insertion, setup and hold, and by sign-off's power on the routed trial (run lp-trial, ``make lp-trial``).
+The levers kept are taken together in the release's settings (``derivative/l4_lp/settings.tcl``), and ``derivative/l4_lp/trials/off.tcl`` turns them all off for a trial.
+
+1. Register files clocked earlier. The tree stage can take each macro clock pin up the tree one level at a time while it stays 5 ps inside the clock check's window of 30 ps around the register mean. Only six of the 16 pins could move a level, the hold buffers at the register files' inputs did not fall, and hold in sign-off came out under 11 ps. Dropped.
+2. Scan chains by clock leaf. The flops of each chain's first clock are dealt out again leaf by leaf before the hold repair, the leaves in strips west to east, each chain keeping its length, its lockup latch and its second clock's flops, so the stitch's report and the scan checks still hold. Hops between leaves fall from about 3,570 to under 350, and the hold buffers on scan hops by more than half. Kept.
+3. Clock tree. The tree is built from BUFx2 to BUFx8 with its leaves aiming at 60 ps of slew at SS, in place of BUFx4 to BUFx12f at the tree builder's own aim of 32.6 ps. Larger leaves and smaller buffers take the clock network's power down by about a sixth, for more skew and more hold buffers, which lever 2 then removes. Clock gates placed among their registers gave nothing and lengthened the tree. Kept without the gate placement.
+4. Sizing. The router's power recovery after the setup repair took itself back on every trial ("it saved no area, or it cost slack"), since the netlist is already of the smallest sizes off the critical paths. Dropped.
+5. RTL. The clock gate on the configured flags. Kept.
+
+Hold
+~~~~
+
+The release repairs hold to 13 ps at every corner (10 ps in releases 1.3 and 1.4), and input ports to 4 ps more at the tree stage.
+On the trials sign-off read hold up to 1.4 ps below the flow's own last timing, between flops under different clock gates and on input ports, and the flow's sessions with both corners read the input ports up to 3 ps better still, since the port budgets take one reference register for both corners.
+With 10 ps and no allowance a trial left 10.5 ps in sign-off, and with 12 ps one left 10.6 ps.
+
+How it is made
+~~~~~~~~~~~~~~
+
+- Release 1.3's flow runs from a shadow root in ``build/l4_lp/root``, with the release's settings after release 1.0's and the derivative's, and the derivative's own stages (spares, test-enable tree) in their places.
+- The release's own tree stage, ``derivative/l4_lp/tree.tcl``, is linked into the shadow root as ``flow/7_cts.tcl``, so the frozen rules run it and stamp its content. It repeats the frozen stage's steps in the same order (port buffers, tree, macro report, crossing balance, constraints, setup and hold repair, reports), and adds the chain order before the crossing balance, the insertion padding, the port allowance and the switches of the levers. Its crossing balance also tries one more pad when the pad sizes leave the gap more than a quarter of the limit from its target.
+- The frozen route, finish, ECO and GDS stages follow unchanged.
+- A trial (``LP_TRIAL=NAME``) builds in ``build/l4_lp/trial/NAME`` with ``derivative/l4_lp/trials/NAME.tcl`` after ``off.tcl``.
+- CI takes the release through placement with the lock, design and bench groups, ``signoff run --early`` on the placed DEF, the proof of the placed netlist and the fault of the proof against release 1.4's RTL.
+
+Risks
+~~~~~
+
+- Hold with fewer buffers, in shift mode most of all. The scan-shift simulation runs through every chain of the final netlist with the clocks together and apart.
+- A new chain order changes the chains' wiring and the scan output timing. The lengths, clocks and lockup latches stay as stitched.
+- A tree of larger leaves has more skew. The clock-tree check and sign-off's clock checks hold it, and the port skew is read against release 1.4's.
+- The power goal and the goals on ``clock_latency_ns`` and ``workload_ns`` join the lock after this first pass, from its figures.
