@@ -1112,18 +1112,21 @@ Levers
 Each lever was tried alone on a trial layout from release 1.4's sources, and the RTL lever on the release's, and judged by the hold buffers by class, tree cells, insertion, setup and hold, and by sign-off's power on the routed trial (run lp-trial, ``make lp-trial``).
 The levers kept are taken together in the release's settings (``derivative/l4_lp/settings.tcl``), and ``derivative/l4_lp/trials/off.tcl`` turns them all off for a trial.
 
-1. Register files clocked earlier. The tree stage can take each macro clock pin up the tree one level at a time while it stays 5 ps inside the clock check's window of 30 ps around the register mean. Only six of the 16 pins could move a level, the hold buffers at the register files' inputs did not fall, and hold in sign-off came out under 11 ps. Dropped.
-2. Scan chains by clock leaf. The flops of each chain's first clock are dealt out again leaf by leaf before the hold repair, the leaves in strips west to east, each chain keeping its length, its lockup latch and its second clock's flops, so the stitch's report and the scan checks still hold. Hops between leaves fall from about 3,570 to under 350, and the hold buffers on scan hops by more than half. Kept.
-3. Clock tree. The tree is built from BUFx2 to BUFx8 with its leaves aiming at 60 ps of slew at SS, in place of BUFx4 to BUFx12f at the tree builder's own aim of 32.6 ps. Larger leaves and smaller buffers take the clock network's power down by about a sixth, for more skew and more hold buffers, which lever 2 then removes. Clock gates placed among their registers gave nothing and lengthened the tree. Kept without the gate placement.
-4. Sizing. The router's power recovery after the setup repair took itself back on every trial ("it saved no area, or it cost slack"), since the netlist is already of the smallest sizes off the critical paths. Dropped.
-5. RTL. The clock gate on the configured flags. Kept.
+1. Register files clocked earlier. The tree stage can take each macro clock pin up the tree one buffer level at a time while it stays 5 ps inside the clock check's window of 30 ps around the register mean. Six of the 16 pins could move a level. The hold buffers at the register files' inputs did not fall (131 against 132), and the 0.035 mW saved came from the six clock buffers removed. Not kept in this pass.
+2. Scan chains by clock leaf. The flops of each chain's first clock are dealt out again leaf by leaf before the hold repair, the leaves in strips west to east, each chain keeping its length, its lockup latch and its second clock's flops, so the stitch's report and the scan checks still hold. Hops between leaves fall from about 3,600 to about 360, the hold buffers on scan hops from 3,218 to 229, and the block's power by 0.137 mW. Kept.
+3. Clock tree. The tree is built from BUFx2 to BUFx8 with its leaves aiming at 60 ps of slew at SS, in place of BUFx4 to BUFx12f at the tree builder's own aim of 32.6 ps. Larger leaves and smaller buffers take the clock network from 2.89 to about 2.45 mW, for twice the skew and more hold buffers, which lever 2 then removes: the two together saved 0.576 mW. Clock gates placed among their registers saved 0.011 mW and lengthened the tree by 12 ps. Kept without the gate placement.
+4. Sizing. The router's power recovery after the setup repair took itself back ("it saved no area, or it cost slack"), and the layout came out unchanged. Dropped.
+5. RTL. The clock gate on the configured flags saved 0.752 mW, 0.516 mW of it in the flops' clock pins, for 9 ps more insertion. Kept.
+
+Against the trial with every lever off and the release's hold settings (21.335 mW), the kept levers together gave 1.370 mW in run lp-1 (19.965 mW), 1.283 mW under release 1.4.
+The release's hold settings cost 0.068 mW of that.
 
 Hold
 ~~~~
 
 The release repairs hold to 13 ps at every corner (10 ps in releases 1.3 and 1.4), and input ports to 4 ps more at the tree stage.
 On the trials sign-off read hold up to 1.4 ps below the flow's own last timing, between flops under different clock gates and on input ports, and the flow's sessions with both corners read the input ports up to 3 ps better still, since the port budgets take one reference register for both corners.
-With 10 ps and no allowance a trial left 10.5 ps in sign-off, and with 12 ps one left 10.6 ps.
+With 10 ps and no allowance a trial left 10.4 ps in sign-off, and with 12 ps one left 10.6 ps (runs lp-trial and lp-1).
 
 How it is made
 ~~~~~~~~~~~~~~

@@ -285,3 +285,30 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0 (24 of 24 changed windows read)
      - 4,011.3 cells, 62.9% in sign-off
+   * - `lp-breakdown <lp-breakdown.rst>`_
+     - 9f7499e, on release 1.4's layout
+     - Release 1.4's power by instance class, summing to sign-off's 21.248 mW; sign-off's slack, clocks and power only
+     - +63.2
+     - 0.0
+     - +11.0 (FF)
+     - 0
+     - not run
+     - as release-1.4
+   * - `lp-trial <lp-trial.rst>`_
+     - d1fb1e7
+     - Release 1.5's levers one at a time and together on 14 trial layouts, sign-off's slack, clocks and power on each; ``slew55`` stopped in the route stage
+     - +86.6 to +110.3 (sign-off, SS)
+     - 0.0
+     - +10.4 to +12.8 (FF)
+     - 0
+     - not run
+     - not reported
+   * - `lp-1 <lp-1.rst>`_
+     - 9f7499e (pass 1, hold to 12 ps), d1fb1e7 (pass 2, 13 ps)
+     - Release 1.5's first full pass: SIGNOFF PASS ``mtr_l4_lp`` at 19.965 mW, the project's checks, the proofs and the breakdown beside release 1.4's
+     - +119.5
+     - 0.0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 3,841.0 cells, 61.2% in sign-off

@@ -212,7 +212,7 @@ All passed on the final layout (``make lp-checks lp-crossings check-lp-spares``)
 Goals proposed for the lock
 ---------------------------
 
-- ``power_mw`` at most 20.2 mW. Run lp-1 gives 19.965 mW. Across the trials, layouts with the same levers and settings moved by up to 0.06 mW with the hold settings alone, and a closure ECO of hold buffers or a later repair adds a few tens of µW, so the goal keeps about 1% of the total above the measured figure. It takes 1.05 mW off release 1.4, 11% of our 9.24 mW.
+- ``power_mw`` at most 20.2 mW. Run lp-1 gives 19.965 mW. The hold settings alone moved a trial by 0.068 mW (run lp-trial, ``base`` against ``base_ports``), and a closure ECO of hold buffers or a later repair adds some tens of µW, so the goal keeps about 1% of the total above the measured figure. It takes 1.05 mW off release 1.4, 11% of our 9.24 mW.
 - ``clock_latency_ns`` between 0.182 and 0.192 ns, release 1.4's 0.1868 ns within 5 ps. Run lp-1 gives 0.1866 ns, and the trials ranged from 0.183 to 0.208 ns, the longest being trees of smaller buffers that the insertion padding cannot shorten.
 - ``workload_ns`` equal to 5,960, release 1.4's, so that a shorter run or a window fails.
 
