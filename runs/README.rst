@@ -304,8 +304,8 @@ Each run that decided something has a record in this folder. Figures at placemen
      - not run
      - not reported
    * - `lp-1 <lp-1.rst>`_
-     - 9f7499e (pass 1, hold to 12 ps), d1fb1e7 (pass 2, 13 ps)
-     - Release 1.5's first full pass: SIGNOFF PASS ``mtr_l4_lp`` at 19.965 mW, the project's checks, the proofs and the breakdown beside release 1.4's
+     - 9f7499e (pass 1, hold to 12 ps), d1fb1e7 (pass 2, 13 ps), f5aed7c clean checkout (pass 3)
+     - Release 1.5's first full pass: SIGNOFF PASS ``mtr_l4_lp`` at 19.965 mW, the project's checks, the proofs and the breakdown beside release 1.4's; ``make signoff`` with all six configurations, SIGNOFF PASS for each
      - +119.5
      - 0.0
      - +12.0 (FF)

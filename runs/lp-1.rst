@@ -15,6 +15,7 @@ What was run
 
 #. Pass 1, at commit 9f7499e (hold repaired to 12 ps): ``make lp-layout``, ``make signoff-lp``, and the project's checks.
 #. Pass 2, with the files of commit d1fb1e7 (hold repaired to 13 ps): ``make lp-layout``, ``make signoff-lp SIGNOFF_FLAGS=--record``, which wrote the release's first rows of ``runs/signoff.csv``, then ``make lp-layout-breakdown lp-checks lp-crossings check-lp-spares lp-equiv lp-image``, and ``make lp-equiv-release check-lp-equiv-release-fault`` on the same sources.
+#. Pass 3, from a clean clone of commit f5aed7c with an empty build folder: ``make signoff THREADS=4``, all six configurations with their checks and the new routed checks of the release, in 82 minutes (4,925 s).
 
 The layouts ran at four threads, the checks at two. The layout takes under two minutes from synthesis to GDS, and the sign-off took 604 s.
 
@@ -194,6 +195,26 @@ The clock network has 468 cells against 389 (smaller buffers, 60 clock gates wit
 The flops lose 0.48 mW, the clock pins of the 512 configured flags, which now see an edge only at a reset or a configuration write.
 The hold buffers fall from 5,415 to 3,289 and from 0.381 to 0.268 mW: scan hops lose 2,597 of their 2,868, and the functional and port classes gain some back, since the larger leaves give more skew and the repair aims at 13 ps in place of 10.
 Our share falls from 9.24 to 7.95 mW, by 14%.
+
+Pass 3
+------
+
+``make signoff`` rebuilt every layout from the committed files and signed off the six configurations::
+
+    SIGNOFF PASS mtr: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    PASS build/layout/10_eco.def is release 1.0's DEF
+    SIGNOFF PASS mtr_eco1: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mtr_1g: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    SIGNOFF PASS mtr_l4: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    SIGNOFF PASS mtr_l4_eco2: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS build/l4/layout/10_eco.def is release 1.3's DEF
+    PASS build/l4_eco2/layout/10_eco.def is release 1.4's DEF
+    SIGNOFF PASS mtr_l4_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
+    PASS power breakdown: 137314 instances in 9 groups, 21.2479 mW against sign-off's 21.2479 mW
+    PASS power breakdown: 141089 instances in 9 groups, 19.9652 mW against sign-off's 19.9652 mW
+
+The release's DEF came out byte for byte as in pass 2 (md5 ``d8385ae8fb4393d05c1be933475bcdfb``), and its record check passed against the rows of pass 2.
+The routed checks, with the proofs and their faults and the breakdown's fault, passed in the same call.
 
 Project checks
 --------------
