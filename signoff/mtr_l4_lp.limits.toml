@@ -94,3 +94,22 @@ max = 10671
 [[goal]]
 figure = "hold_slack_ns"
 min = 0.011
+
+# POWER, SET FROM THE FIRST FULL PASS (19.965 mW at the workload at TT,
+# against release 1.4's 21.248 mW)
+[[goal]]
+figure = "power_mw"
+max = 20.0
+
+# CLOCK INSERTION, RELEASE 1.4'S 0.1868 NS WITHIN 5 PS, FOR THE CHIP'S
+# BALANCED TREE
+[[goal]]
+figure = "clock_latency_ns"
+min = 0.182
+max = 0.192
+
+# THE WHOLE WORKLOAD RUN, RELEASE 1.4'S 5,960 NS, LESS THAN ONE CYCLE EITHER WAY
+[[goal]]
+figure = "workload_ns"
+min = 5959
+max = 5961
