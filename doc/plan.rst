@@ -1098,6 +1098,15 @@ The flip-flops and the clock network are 7.9 mW of our 9.24 mW, while the hold b
 The derivative's tree already clocks each register file 5 to 24 ps before the register mean at SS, so their 50 ps of hold costs few buffers.
 The 512 configured flags (128 a lane) are the largest group of flops on the free-running clock, 0.51 mW, although they change only at a reset or a configuration write.
 
+Goals
+~~~~~
+
+After run lp-1 the specification's limits of the release add three goals:
+
+- ``power_mw`` at most 20.0 mW. Run lp-1 measured 19.965 mW. Its DEF repeats byte for byte at a fixed thread count, so the figure does not drift between runs of one layout, and one lever (the access unit's banks) was still untried. The goal keeps 35 µW over lp-1 for a closure change that adds hold buffers, and holds the release to at least 1.25 mW (5.9%) under release 1.4.
+- ``clock_latency_ns`` from 0.182 to 0.192 ns, release 1.4's 0.1868 ns within 5 ps, since the chip's tree is balanced to the block's insertion.
+- ``workload_ns`` from 5,959 to 5,961 ns, release 1.4's 5,960 ns within less than a cycle, so that the power comes from the bench's whole ``workload`` run and no shorter run or window.
+
 Sources
 ~~~~~~~
 
@@ -1143,4 +1152,4 @@ Risks
 - Hold with fewer buffers, in shift mode most of all. The scan-shift simulation runs through every chain of the final netlist with the clocks together and apart.
 - A new chain order changes the chains' wiring and the scan output timing. The lengths, clocks and lockup latches stay as stitched.
 - A tree of larger leaves has more skew. The clock-tree check and sign-off's clock checks hold it, and the port skew is read against release 1.4's.
-- The power goal and the goals on ``clock_latency_ns`` and ``workload_ns`` join the lock after this first pass, from its figures.
+- The power goal and the goals on ``clock_latency_ns`` and ``workload_ns`` joined the limits after the first pass, from its figures (see Goals).

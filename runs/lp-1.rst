@@ -230,16 +230,21 @@ All passed on the final layout (``make lp-checks lp-crossings check-lp-spares``)
 - Crossings at the bridge: 16 rows at SS and FF, none negative; worst setup 390.9 ps, worst hold 18.8 ps.
 - The routed netlist proved equal to the release's RTL (``make lp-equiv``), and the release's synthesis equal to release 1.4's RTL (``make lp-equiv-release``), with its fault failing as intended.
 
-Goals proposed for the lock
----------------------------
+Goals
+-----
 
-- ``power_mw`` at most 20.2 mW. Run lp-1 gives 19.965 mW. The hold settings alone moved a trial by 0.068 mW (run lp-trial, ``base`` against ``base_ports``), and a closure ECO of hold buffers or a later repair adds some tens of µW, so the goal keeps about 1% of the total above the measured figure. It takes 1.05 mW off release 1.4, 11% of our 9.24 mW.
-- ``clock_latency_ns`` between 0.182 and 0.192 ns, release 1.4's 0.1868 ns within 5 ps. Run lp-1 gives 0.1866 ns, and the trials ranged from 0.183 to 0.208 ns, the longest being trees of smaller buffers that the insertion padding cannot shorten.
-- ``workload_ns`` equal to 5,960, release 1.4's, so that a shorter run or a window fails.
+This run proposed 20.2 mW for ``power_mw``, about 1% over its figure. The specification's limits hold 20.0 mW instead, since the DEF repeats byte for byte at a fixed thread count (pass 3), so the figure does not drift between runs of one layout, and one lever, the access unit's banks, was still untried. The limits also hold ``clock_latency_ns`` from 0.182 to 0.192 ns and ``workload_ns`` from 5,959 to 5,961 ns.
+
+After the limits were copied in, this run's layout was signed off against them by ``signoff run signoff/mtr_l4_lp.toml -D layout=build/l4_lp/layout --only design,bench,placement,power,clocks,slack,goals --out build/signoff/lp-1-goals -j 3`` (``--only goals`` alone measures no figure, and fails every goal as unmeasured).
+The goals gave ``PASS goals 10 of 10 items passed``:
+
+- ``power_mw`` 19.965 (at most 20), ``hold_slack_ns`` 0.011967 (at least 0.011);
+- ``clock_latency_ns`` 0.18664 (0.182 to 0.192), ``workload_ns`` 5960 (5,959 to 5,961);
+- ``die_area_um2`` 10670, four updates a cycle and nine cycles of latency.
 
 Not checked or open
 -------------------
 
-- The hand-off views (LEF pins against release 1.3's), the DRC draws beyond sign-off's own and ``--release`` are for the release's closure and were not run.
+- The hand-off views (LEF pins against release 1.3's), the DRC draws beyond sign-off's own and ``--release`` are for the release's closure and were not run in this run.
 - A tree longer than the target is not shortened by the tree stage. Release 1.5's tree came out 0.2 ps short of release 1.4's insertion in sign-off with no pad.
 - The power's register files are the assumed 1.5 mW each, and glitch power is left out of the workload's activity.
