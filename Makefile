@@ -139,7 +139,7 @@ ci: tools-present unit bench check-stack-fault layout check-floorplan check-floo
 	equiv-place eco1-unit eco1-bench 1g-bench 1g-early check-1g-floorplan-fault 1g-equiv-place \
 	l4-bench l4-early check-l4-floorplan-fault l4-equiv-place check-l4-spares-place check-l4-spares-fault \
 	eco2-unit eco2-bench check-eco2-bench-fault check-eco2-proof-fault check-eco2-edit-fault check-eco2-spares-fault-placed \
-	check-eco2-windows-fault lp-bench lp-early lp-equiv-place check-lp-equiv-release-fault
+	check-eco2-windows-fault lp-bench lp-early lp-equiv-place check-lp-equiv-release-fault lp-access-proof
 
 # The placed netlist against the RTL.
 equiv-place: $(LAYOUT_DIR)/6_place_repair.v $(SYNTH_NETLIST)

@@ -47,11 +47,15 @@ def read_layout(name, text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--release", required=True, help="TABLE:SIGN-OFF FOLDER of release 1.4")
-    parser.add_argument("--against", required=True, help="trial that the deltas of the last column count from")
+    parser.add_argument("--layout", action="append", default=[], help="NAME=TABLE:SIGN-OFF FOLDER of a release layout")
+    parser.add_argument("--against", action="append", required=True, help="layout that a column of deltas counts from")
     parser.add_argument("trials", nargs="+", help="NAME=TABLE:SIGN-OFF FOLDER")
     arguments = parser.parse_args()
 
     layouts = {"release 1.4": read_layout("release 1.4", arguments.release)}
+    for entry in arguments.layout:
+        name, _, text = entry.partition("=")
+        layouts[name] = read_layout(name, text)
     unfinished = []
     for entry in arguments.trials:
         name, _, text = entry.partition("=")
@@ -59,23 +63,25 @@ def main():
             unfinished.append(name)
             continue
         layouts[name] = read_layout(name, text)
-    if arguments.against not in layouts:
-        fail(f"no trial {arguments.against} to count from")
+    for against in arguments.against:
+        if against not in layouts:
+            fail(f"no layout {against} to count from")
 
     release_power = layouts["release 1.4"][1]["power_mw"]
-    against_power = layouts[arguments.against][1]["power_mw"]
-    header = (f"{'layout':18} {'mW':>7} {'vs 1.4':>7} {'vs ' + arguments.against:>14} {'clock mW':>8} {'cells':>5} "
+    header = (f"{'layout':18} {'mW':>7} {'vs 1.4':>7} "
+              + " ".join(f"{'vs ' + against:>14}" for against in arguments.against) + f" {'clock mW':>8} {'cells':>5} "
               f"{'flops mW':>8} {'hold mW':>7} " + " ".join(f"{short:>5}" for _, short in HOLD_CLASSES) +
               f" {'insert':>6} {'skew':>5} {'port':>5} {'setup':>6} {'hold':>5}")
     print(header)
-    print(f"{'':18} {'':>7} {'':>7} {'':>14} {'':>8} {'':>5} {'':>8} {'':>7} "
+    print(f"{'':18} {'':>7} {'':>7} " + " ".join(f"{'':>14}" for _ in arguments.against) + f" {'':>8} {'':>5} {'':>8} {'':>7} "
           + " ".join(f"{'':>5}" for _ in HOLD_CLASSES) + f" {'ps':>6} {'ps':>5} {'ps':>5} {'ps':>6} {'ps':>5}")
     for name, (groups, figures) in layouts.items():
         power = figures["power_mw"]
         clock = groups["clock buffers and clock gates"]
         hold_counts = [groups[f"hold buffers, {c}"][0] for c, _ in HOLD_CLASSES]
         hold_power = sum(groups[f"hold buffers, {c}"][1] for c, _ in HOLD_CLASSES)
-        print(f"{name:18} {power:7.3f} {power - release_power:+7.3f} {power - against_power:+14.3f} "
+        deltas = " ".join(f"{power - layouts[against][1]['power_mw']:+14.3f}" for against in arguments.against)
+        print(f"{name:18} {power:7.3f} {power - release_power:+7.3f} {deltas} "
               f"{clock[1]:8.3f} {clock[0]:5d} {groups['flip-flops'][1]:8.3f} {hold_power:7.3f} "
               + " ".join(f"{count:5d}" for count in hold_counts)
               + f" {figures['clock_latency_ns'] * 1000:6.1f} {figures['clock_skew_ns'] * 1000:5.1f}"

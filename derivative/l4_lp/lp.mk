@@ -9,16 +9,26 @@ LP := derivative/l4_lp
 LP_DIR := $(BUILD)/l4_lp
 LP_CONFIG := signoff/mtr_l4_lp.toml
 
+# RTL PATCHES
+# The release's own patches follow ECO 2's: the configured flags' clock gate,
+# then the access unit's.
+LP_OWN_PATCHES := $(LP)/rtl.patch
+
 # A trial (LP_TRIAL=NAME) turns every lever off after the release's
 # settings, then reads $(LP)/trials/NAME.tcl, and builds in a folder of its
-# own. The trials of the layout's levers start from release 1.4's sources,
-# those named rtl* from the release's, which add its own RTL patch.
+# own. The trials of the layout's levers start from release 1.4's sources.
+# Those named rtl* add the flags' gate, and those named *access* the access
+# unit's gate too. A trial whose patches are the release's shares its
+# sources, and any other builds them in a folder named by its last patch.
 LP_TRIAL ?=
-LP_ON_RELEASE_1.4 := $(if $(LP_TRIAL),$(if $(filter rtl%,$(LP_TRIAL)),,1))
-LP_SOURCE_DIR := $(LP_DIR)$(if $(LP_ON_RELEASE_1.4),/release_1.4)
+LP_TRIAL_PATCHES := $(strip $(if $(findstring access,$(LP_TRIAL)),$(LP)/rtl.patch $(LP)/access.patch,$(if \
+	$(filter rtl%,$(LP_TRIAL)),$(LP)/rtl.patch)))
+LP_TRIAL_SOURCES := $(if $(LP_TRIAL_PATCHES),$(if $(filter-out $(LP_OWN_PATCHES),$(LP_TRIAL_PATCHES))$(filter-out \
+	$(LP_TRIAL_PATCHES),$(LP_OWN_PATCHES)),/sources_$(basename $(notdir $(lastword $(LP_TRIAL_PATCHES))))),/release_1.4)
+LP_SOURCE_DIR := $(LP_DIR)$(if $(LP_TRIAL),$(LP_TRIAL_SOURCES))
 LP_STAMPS := $(LP_SOURCE_DIR)/stamps
 LP_SRC := $(LP_SOURCE_DIR)/src
-LP_PATCHES := $(ECO2_PATCHES) $(if $(LP_ON_RELEASE_1.4),,$(LP)/rtl.patch)
+LP_PATCHES := $(ECO2_PATCHES) $(if $(LP_TRIAL),$(LP_TRIAL_PATCHES),$(LP_OWN_PATCHES))
 LP_DESIGN := $(LP_SOURCE_DIR)/design.json
 LP_RTL := $(addprefix $(LP_SRC)/,$(RTL_FILES))
 LP_SYNTH_DIR := $(LP_SOURCE_DIR)/synth
@@ -174,6 +184,33 @@ check-lp-equiv-release-fault: $(LP_DESIGN) $(ECO2_SYNTH)
 	grep "$(equiv_netlist_failed)" $(LP_GATE_FAULT)/equiv.log
 	@echo "the proof against release 1.4's RTL failed on the flags' gate without the reset"
 
+# The access unit's gates are proved the same way. The proof must fail on a
+# copy whose write command gate misses the loads made while a read waits in a
+# lane's slot.
+LP_ACCESS_FAULT := $(LP_SOURCE_DIR)/faults/access_gate
+
+.PHONY: check-lp-access-equiv-fault
+
+check-lp-access-equiv-fault: NUM_LANES := $(L4_LANES)
+check-lp-access-equiv-fault: $(LP_DESIGN) $(ECO2_SYNTH)
+	grep -q "command_gate" $(LP_SRC)/rtl/mtr_access.sv || { echo "FAIL $(LP_SRC) has no access unit gate"; exit 1; }
+	rm -rf $(LP_ACCESS_FAULT) && mkdir -p $(LP_ACCESS_FAULT)/synth
+	cp -r $(LP_SRC)/rtl $(LP_ACCESS_FAULT)/
+	sed -i 's/\.enable(new_write)/.enable(new_write \&\& !(|op_valid))/' $(LP_ACCESS_FAULT)/rtl/mtr_access.sv
+	! cmp -s $(LP_SRC)/rtl/mtr_access.sv $(LP_ACCESS_FAULT)/rtl/mtr_access.sv
+	$(call synth_run_in,$(LP_ACCESS_FAULT)/synth,$(addprefix $(LP_ACCESS_FAULT)/,$(RTL_FILES))) > $(LP_ACCESS_FAULT)/synth.log 2>&1
+	! $(call equiv_run_on,$(LP_ACCESS_FAULT)/synth/mtr.v,$(ECO2_SYNTH_DIR)/stages,$(LP_ACCESS_FAULT)/equiv,$(ECO2_RTL),$(ECO2_SYNTH)) \
+		> $(LP_ACCESS_FAULT)/equiv.log 2>&1
+	grep "$(equiv_reference_passed)" $(LP_ACCESS_FAULT)/equiv.log
+	grep "$(equiv_netlist_failed)" $(LP_ACCESS_FAULT)/equiv.log
+	@echo "the proof against release 1.4's RTL failed on the write command gate that misses a load"
+
+# The access unit's sources are a trial's, so both run in its folder.
+.PHONY: lp-access-proof
+
+lp-access-proof:
+	$(MAKE) --no-print-directory lp-equiv-release check-lp-access-equiv-fault LP_TRIAL=access
+
 lp-equiv-release: NUM_LANES := $(L4_LANES)
 lp-equiv-release: $(LP_SYNTH) $(ECO2_SYNTH)
 	$(call equiv_run_on,$(LP_SYNTH),$(ECO2_SYNTH_DIR)/stages,$(LP_SOURCE_DIR)/equiv/release_1.4,$(ECO2_RTL),$(ECO2_SYNTH))
@@ -235,6 +272,7 @@ signoff-lp: lp-layout $(LP_DESIGN) $(MACRO_LIB) $(STACK_TECH_LEF)
 		-j $(THREADS) $(SIGNOFF_FLAGS)
 
 include $(LP)/breakdown.mk
+include $(wildcard $(LP)/views.mk $(LP)/drc.mk $(LP)/hold.mk)
 
 endif
 
@@ -256,7 +294,7 @@ lp-layout-breakdown: | lp-layout
 # power checks, each in a folder of its own, at three threads so that four
 # run side by side. The table sets each against release 1.4 and base_ports.
 LP_TRIALS := base base_ports macros chains gates sizing slew45 slew55 small_buffers small_slew45 \
-	chains_tree chains_tree_gates chains_tree60 rtl
+	chains_tree chains_tree_gates chains_tree60 rtl rtl_access access
 LP_TRIAL_THREADS := 3
 
 lp-trial-signoff: lp-layout $(LP_DESIGN) $(MACRO_LIB) $(STACK_TECH_LEF)
@@ -278,8 +316,10 @@ lp-trial: lp-breakdown
 	@mkdir -p $(LP_DIR)/trial
 	$(MAKE) --no-print-directory lp-synth LP_TRIAL=base
 	$(MAKE) --no-print-directory lp-synth LP_TRIAL=rtl
+	$(MAKE) --no-print-directory lp-synth LP_TRIAL=access
 	$(MAKE) --no-print-directory -k -j 4 $(addprefix lp-trial-,$(LP_TRIALS)) || true
-	python3 scripts/lp_trials.py --release $(LP_BREAKDOWN)/release_1.4.tsv:$(LP_BREAKDOWN_SIGNOFF) --against base_ports \
+	python3 scripts/lp_trials.py --release $(LP_BREAKDOWN)/release_1.4.tsv:$(LP_BREAKDOWN_SIGNOFF) \
+		--layout release=$(LP_DIR)/breakdown/mtr_l4_lp.tsv:$(BUILD)/signoff/mtr_l4_lp --against base_ports --against release \
 		$(foreach trial,$(LP_TRIALS),$(trial)=$(LP_DIR)/trial/$(trial)/breakdown/mtr_l4_lp.tsv:$(BUILD)/signoff/lp-trial-$(trial)) \
 		| tee $(LP_DIR)/trial/table.txt
 
