@@ -1126,8 +1126,10 @@ The levers kept are taken together in the release's settings (``derivative/l4_lp
 3. Clock tree. The tree is built from BUFx2 to BUFx8 with its leaves aiming at 60 ps of slew at SS, in place of BUFx4 to BUFx12f at the tree builder's own aim of 32.6 ps. Larger leaves and smaller buffers take the clock network from 2.89 to about 2.45 mW, for twice the skew and more hold buffers, which lever 2 then removes: the two together saved 0.576 mW. Clock gates placed among their registers saved 0.011 mW and lengthened the tree by 12 ps. Kept without the gate placement.
 4. Sizing. The router's power recovery after the setup repair took itself back ("it saved no area, or it cost slack"), and the layout came out unchanged. Dropped.
 5. RTL. The clock gate on the configured flags saved 0.752 mW, 0.516 mW of it in the flops' clock pins, for 9 ps more insertion. Kept.
+6. RTL, the access unit's banks. ``derivative/l4_lp/access.patch`` puts the write command registers and the read data behind clock gates of their own, keeping every register (``make lp-access-proof``). Alone it saved 0.129 mW (``rtl_access`` against ``rtl``). On the release's settings (trial ``access``) the flops saved 0.139 mW but the tree came out one level deeper, the clock network took 0.158 mW more, and the insertion rose to 0.1925 ns, over the goal. Not kept.
 
 Against the trial with every lever off and the release's hold settings (21.335 mW), the kept levers together gave 1.370 mW in run lp-1 (19.965 mW), 1.283 mW under release 1.4.
+Run lp-1's layout is therefore the release's.
 The release's hold settings cost 0.068 mW of that.
 
 Hold

@@ -97,6 +97,34 @@ What each lever gave
 
 Taken together in run lp-1 (levers 2, 3 at 60 ps and 5), the block came to 19.965 mW, 1.370 mW under ``base_ports`` and 1.283 mW under release 1.4, a little more than the trials of 2 and 3 together and of 5 added (−1.328 mW). The four new gates lengthened the tree by 9 ps in trial ``rtl``, and with lever 3's shorter tree run lp-1 came out 0.2 ps from release 1.4's insertion with no pad (0.1866 ns).
 
+Lever 6: the access unit's banks
+--------------------------------
+
+After run lp-1, the access unit's write command registers (``op_data``, ``write_meter_held``, ``write_select``, 75 flops that load only with a new write) and its read data (``read_data``, 64 flops that load only with a current reply) were still on the free-running clock, about 0.12 mW by the breakdown.
+``derivative/l4_lp/access.patch``, after the flags' patch, puts each bank behind a clock gate of its own (``command_gate`` opened by ``new_write``, ``read_data_gate`` opened by the reply's load), with ``scan_en`` brought into ``mtr_access`` so that shift opens both.
+Every register stays, and ``make lp-access-proof`` proves the synthesis of these sources equal to release 1.4's RTL, then shows the proof failing on a copy whose write command gate leaves out the writes that arrive while a read waits in a lane's slot (``eqcheck job: FAIL ... 1 not equivalent``). It runs in CI, in 48 s.
+
+Two trials were added to ``make lp-trial`` and run with the files of commit 14367df (``make lp-trial-access`` and ``make lp-trial-rtl_access``, three threads each, about 10 minutes), then the table by the same command as in ``make lp-trial``, now with a column against the release's layout (run lp-1):
+
+- ``access``: lp-1's settings (levers 2, 3 at 60 ps and 5) with lever 6, the candidate for a second full pass;
+- ``rtl_access``: levers 5 and 6 alone, against ``rtl``.
+
+::
+
+    layout                  mW  vs 1.4  vs base_ports     vs release clock mW cells flops mW hold mW    rf  scan  func  port insert  skew  port  setup  hold
+                                                                                                                                 ps    ps    ps     ps    ps
+    release             19.965  -1.283         -1.370         +0.000    2.132   468    4.594   0.267   144   271  2496   378  186.6  21.4   9.3  119.5  12.0
+    rtl                 20.583  -0.664         -0.752         +0.618    2.649   387    4.554   0.413    99  3327  2040   361  197.2  19.9  10.0  110.3  11.9
+    rtl_access          20.454  -0.794         -0.881         +0.489    2.633   411    4.432   0.454   124  3352  2097   433  205.9  15.7   5.9   75.2  11.6
+    access              19.967  -1.280         -1.368         +0.002    2.289   498    4.455   0.285   166   284  2722   428  192.5  15.2   8.4   64.9  12.3
+
+- Alone (``rtl_access`` against ``rtl``) the lever saved 0.129 mW: flops −0.122 mW, other logic −0.034 mW, clock network −0.016 mW, hold buffers +0.041 mW.
+- With lp-1's settings (``access`` against the release) it saved nothing: +0.002 mW. The flops lost 0.139 mW as expected, but the clock network gained 0.158 mW (498 cells, 81.4 um2, against 468 and 68.7 um2) and the hold buffers 0.018 mW. The tree builder built that tree one level deeper (path depth 4 to 6 against 4 to 5) and balanced it to 25.4 ps of skew against 34.7 ps by raising its early branches, so its latency at the tree stage went from 178.5–213.2 ps to 192.3–217.8 ps and the insertion before padding from 194.3 to 204.9 ps.
+- Its ``clock_latency_ns`` is 0.1925 ns, over the goal's 0.192 ns. The tree stage pads a short tree and cannot shorten a long one.
+- Hold stayed at 12.3 ps and every check of the trial passed. Setup fell to +64.9 ps at SS, on a path inside lane 1 (``m1_periods`` to ``m2_committed_refill``) that the gates do not touch.
+
+**Lever 6 is not kept.** Its routed trial on the release's settings does not save power and its insertion breaks the latency goal, so run lp-1's layout is the release. Whether the deeper tree follows from the two gated branches or is the tree builder's spread between two netlists was not measured (one layout per trial). A tree that clocks the two gates from a higher level, so that their branches add no level, was not tried.
+
 The failed trial
 ----------------
 
