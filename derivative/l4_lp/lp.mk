@@ -266,6 +266,24 @@ lp-image: lp-layout
 	$(call lp_make,layout-image,$(LP_LAYOUT),-o $(LP_LAYOUT)/5_scan_stitch.odb LAYOUT_DEF=$(LP_FINAL).def)
 	cp $(LP_LAYOUT)/layout.png $(LP_LAYOUT_DIR)/l4_lp.png
 
+# RELEASED LAYOUT
+# The DEF of run lp-1, which the release's later runs repeat byte for byte.
+LP_RELEASE_DEF_MD5 := d8385ae8fb4393d05c1be933475bcdfb
+
+.PHONY: check-lp-release-def check-lp-release-def-fault
+
+check-lp-release-def: lp-layout
+	@$(call eco2_def_check,$(LP_RELEASE_DEF_MD5),$(LP_FINAL).def,1.5)
+
+check-lp-release-def-fault: lp-layout
+	@mkdir -p $(LP_DIR)/release_def
+	sed '0,/^DESIGN mtr ;/s//DESIGN mtr  ;/' $(LP_FINAL).def > $(LP_DIR)/release_def/changed.def
+	! cmp -s $(LP_FINAL).def $(LP_DIR)/release_def/changed.def
+	! ( $(call eco2_def_check,$(LP_RELEASE_DEF_MD5),$(LP_DIR)/release_def/changed.def,1.5) ) \
+		> $(LP_DIR)/release_def/changed.log 2>&1
+	grep -q "FAILED" $(LP_DIR)/release_def/changed.log
+	@echo "the DEF check of release 1.5 failed on a changed copy"
+
 # SIGN-OFF
 signoff-lp: lp-layout $(LP_DESIGN) $(MACRO_LIB) $(STACK_TECH_LEF)
 	signoff run $(LP_CONFIG) -D layout=$(LP_LAYOUT) --out $(BUILD)/signoff/mtr_l4_lp$(if $(LP_TRIAL),-$(LP_TRIAL)) \
