@@ -284,6 +284,37 @@ check-lp-release-def-fault: lp-layout
 	grep -q "FAILED" $(LP_DIR)/release_def/changed.log
 	@echo "the DEF check of release 1.5 failed on a changed copy"
 
+# POWER GRID
+# The release keeps release 1.4's grid: the special nets of both DEFs must be
+# the same, line for line.
+LP_GRID := $(LP_LAYOUT_DIR)/grid
+
+# $(call lp_special_nets,DEF): the DEF's SPECIALNETS section
+lp_special_nets = sed -n '/^SPECIALNETS/,/^END SPECIALNETS/p' $(1)
+
+# $(call lp_grid_check,DEF,FOLDER): exit 1 unless DEF's special nets are release 1.4's
+lp_grid_check = mkdir -p $(2) && $(call lp_special_nets,$(1)) > $(2)/release_1.5.txt && \
+	$(call lp_special_nets,$(ECO2_FINAL).def) > $(2)/release_1.4.txt && \
+	test -s $(2)/release_1.4.txt && test -s $(2)/release_1.5.txt && \
+	if cmp -s $(2)/release_1.4.txt $(2)/release_1.5.txt; then \
+		echo "PASS $(1): special nets equal to release 1.4's, $$(wc -l < $(2)/release_1.5.txt) lines"; \
+	else echo "FAIL $(1): special nets differ from release 1.4's"; false; fi
+
+.PHONY: check-lp-grid check-lp-grid-fault
+
+check-lp-grid: lp-layout | eco2-layout
+	@$(call lp_grid_check,$(LP_FINAL).def,$(LP_GRID))
+
+# The check must fail on a copy with one strap's width changed.
+check-lp-grid-fault: lp-layout | eco2-layout
+	@mkdir -p $(LP_GRID)/faults
+	awk '/^SPECIALNETS/ { inside = 1 } inside && !done && / ROUTED M6 / { sub(/ ROUTED M6 [0-9]+ /, " ROUTED M6 999 "); done = 1 } 1' \
+		$(LP_FINAL).def > $(LP_GRID)/faults/strap.def
+	! cmp -s $(LP_FINAL).def $(LP_GRID)/faults/strap.def
+	! ( $(call lp_grid_check,$(LP_GRID)/faults/strap.def,$(LP_GRID)/faults) ) > $(LP_GRID)/faults/strap.log
+	grep "^FAIL .*strap.def: special nets differ from release 1.4's" $(LP_GRID)/faults/strap.log
+	@echo "the grid check failed on a strap of another width"
+
 # SIGN-OFF
 signoff-lp: lp-layout $(LP_DESIGN) $(MACRO_LIB) $(STACK_TECH_LEF)
 	signoff run $(LP_CONFIG) -D layout=$(LP_LAYOUT) --out $(BUILD)/signoff/mtr_l4_lp$(if $(LP_TRIAL),-$(LP_TRIAL)) \
