@@ -160,10 +160,11 @@ SIGNOFF_FLAGS ?=
 # DEFs of releases 1.3 and 1.4 held to their checksums; ECO 2's DRC draws
 # must read every window that its changed wires cross. The power-recovery
 # release is signed off with its own checks, its proofs against release 1.4's
-# RTL and its own, and the power breakdowns of release 1.4 and of its layout.
+# RTL and its own, the power breakdowns of release 1.4 and of its layout, its
+# DEF and grid, and its hand-off views with their arcs against release 1.4's.
 signoff: signoff-mtr check-release-def signoff-eco1 eco1-checks signoff-1g 1g-checks 1g-crossings \
 	signoff-l4 l4-checks l4-crossings check-l4-spares signoff-eco2 check-eco2-release-defs eco2-checks eco2-crossings \
-	signoff-lp lp-checks lp-crossings check-lp-spares routed-checks
+	signoff-lp check-lp-release-def check-lp-grid lp-checks lp-crossings check-lp-spares routed-checks
 
 routed-checks: check-eco-repair check-eco-fault check-clock-tree-fault check-gds-fault check-sources \
 	views check-views check-views-fault scan-shift-fault reset-x-fault vt-share-fault equiv \
@@ -171,7 +172,8 @@ routed-checks: check-eco-repair check-eco-fault check-clock-tree-fault check-gds
 	l4-views check-l4-views eco2-equiv-final eco2-endpoints check-eco2-endpoints-fault \
 	check-eco2-spares-fault-eco check-eco2-xor-fault eco2-image eco2-views check-eco2-views eco2-drc-cover \
 	check-eco2-drc-cover-fault check-eco2-release-defs-fault lp-equiv-release check-lp-equiv-release-fault lp-equiv \
-	lp-breakdown check-lp-breakdown-fault lp-layout-breakdown
+	lp-breakdown check-lp-breakdown-fault lp-layout-breakdown check-lp-release-def-fault check-lp-grid-fault lp-access-proof \
+	lp-views check-lp-views lp-arcs lp-image
 
 # RELEASED LAYOUT
 # The DEF of run release-1.0; the fault copy has one character changed.

@@ -321,7 +321,7 @@ signoff-lp: lp-layout $(LP_DESIGN) $(MACRO_LIB) $(STACK_TECH_LEF)
 		-j $(THREADS) $(SIGNOFF_FLAGS)
 
 include $(LP)/breakdown.mk
-include $(wildcard $(LP)/views.mk $(LP)/drc.mk $(LP)/hold.mk)
+include $(LP)/views.mk $(LP)/drc.mk $(LP)/hold.mk
 
 endif
 
