@@ -3,7 +3,7 @@ Barrhead-MTR integration notes
 
 The chip places 32 copies of Barrhead-MTR's four-lane derivative for its 128 ports, each copy beside the match stage of four 400G ports: release 1.3, and release 1.4, which is release 1.3 with metal-only ECO 2.
 A copy is a hard block on the stack cut to M7, 125.064 x 85.320 um, with all signal pins on its south edge, facing the match stages of its four ports.
-The next section, "Release 1.3: the four-lane derivative", gives that copy: its views, pins, power, spare cells and hold, with figures from run release-1.3. The section after it, "Release 1.4: ECO 2 on the copies", gives what release 1.4 changes and what a top that holds release 1.3 must take again.
+The next section, "Release 1.3: the four-lane derivative", gives that copy: its views, pins, power, spare cells and hold, with figures from run release-1.3. The section after it, "Release 1.4: ECO 2 on the copies", gives what release 1.4 changes and what a top that holds release 1.3 must take again, and "Release 1.5: power recovery on the copies" what the base-layer revision for power changes against release 1.4.
 The ports and registers are specified in the interface note.
 
 Releases 1.0 to 1.2 have five lanes, 139.428 x 93.960 um a copy, and 26 copies of them would cover the 128 ports with two lanes of the last one unused ("Lane count").
@@ -304,6 +304,239 @@ Taking release 1.4 into a top that holds release 1.3
 - Keep: the LEF and both constraint files, which are equal to release 1.3's. The floorplan, the placement of the 32 copies, their pin access and their supply connections do not change.
 - Run again at the top: flat timing of at least one copy at FF for hold, DRC and LVS on the merged GDS, and the test patterns, since 20 spare gates joined the logic and seven scan-path buffers now carry function; the scan chains and their order are release 1.3's.
 - Re-cut for each of the 32 copies the masks of M2 to M6 and V1 to V5 only.
+
+Release 1.5: power recovery on the copies
+-----------------------------------------
+
+Release 1.5 (level ``mtr_l4_lp``) is release 1.4's function, ECO 2's exempt requests included, laid out again in release 1.3's outline for lower power (plan, "Release 1.5: power recovery on the derivative").
+It is a base-layer revision: every cell is placed and every net routed anew, so it drops into the place of release 1.4 in each of the 32 copies, with the same outline, pins and grid, but every mask is cut again.
+Everything in the section on release 1.3 holds for it, except what this section gives.
+Figures in this section come from run lp-1, whose DEF the release repeats byte for byte (md5 ``d8385ae8fb4393d05c1be933475bcdfb``), and from the views and arcs of run lp-views, built from that layout.
+
+What stays
+~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Against release 1.4
+   * - Outline, ports, pins and pin order
+     - unchanged; sign-off's ``[frozen]`` check holds them to release 1.4's routed DEF (4 of 4)
+   * - LEF abstract
+     - byte for byte release 1.3's (and so release 1.4's): size, 267 pins, 321 pin shapes and the obstructions of every layer
+   * - Power grid
+     - the same special nets as release 1.4's DEF, line for line (``make check-lp-grid``)
+   * - Feed points
+     - equal to ``signoff/mtr_l4.sources.toml``, release 1.3's (``make lp-checks``)
+   * - Constraint files
+     - ``mtr_func.sdc`` and ``mtr_shift.sdc`` equal release 1.3's but for the register that each port budget names as its reference (``-reference_pin``), which the view stage takes as the register nearest the clock's mean arrival on the routed block: ``g_lane[0].u_lane.m2_stamp[0]`` for ``clk`` (``wb_stamp[4]`` before), within 0.1 ps of the mean at every corner, and ``u_axi_slave.write_lane[0]`` for ``axi_clk`` (``write_upper_data[12]`` before), on the mean; 526 of 841 lines name them. Every delay, clock, uncertainty and exception is the same
+   * - Spare cells
+     - release 1.3's 200 spares and 60 ties, in the same groups and places, all open again, since ECO 2's function is now in the RTL (``make check-lp-spares``; ``mtr_spares.tsv``, 260 rows, as release 1.3's)
+
+Views that change
+~~~~~~~~~~~~~~~~~
+
+``make lp-views`` builds release 1.3's set from the release's layout into ``build/l4_lp/views``, with the shift-mode models that release 1.4 added, and ``make check-lp-views`` checks it.
+The top takes again the GDS, both netlists, the three SPEF files, the six timing models (``mtr_ss.lib``, ``mtr_tt.lib``, ``mtr_ff.lib`` and the three ``mtr_shift_*.lib``), the DEF and the spare list, and the two constraint files for their reference registers.
+There is no mask table: every layer changes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - LEF pins against the layout, ports and directions of every view, each view read in a session of its own
+     - pass, the six models among them (265 ports)
+   * - Models against flat timing, SS, TT and FF, both modes
+     - every arc within 5 ps; the largest difference is 1.40 ps at SS, 1.34 ps at TT and 1.15 ps at FF, each a late clock-to-output of a scan output
+   * - Hold inside the block from the views alone, both modes, three corners, at least 11 ps
+     - 13.0 ps at FF, 21.2 ps at TT and 34.9 ps at SS in both modes; 11.9 ps in the session that writes the FF model
+   * - Unconnected-pin warnings of the three SPEF reads
+     - 200 in each, one for each open spare output, and no input on no net
+   * - The spare list against the DEF
+     - pass, 260 cells
+   * - LEF and constraint files against release 1.3's
+     - LEF equal; constraint files equal but for the reference registers above
+
+Each new check is shown failing once on a faulty input (``make check-lp-views-fault``): a LEF with one pin shape moved, a constraint file with one line changed and one whose reference register lies 5 ps from the mean, a model with an unread arc type, a model with a renamed pin, and an arc table with an unread delay, besides release 1.3's and release 1.4's faults run on these views.
+
+Port timing arcs
+~~~~~~~~~~~~~~~~
+
+``make lp-arcs`` sets every port arc of the release's models beside release 1.4's, each read at 20 ps of clock and data slew and 5 fF of load, and lists every arc that moves by more than 1 ps (``build/l4_lp/arcs/moved.txt``).
+Since the block is placed and routed anew, almost every arc moves: 964 of 1,020 compared arcs at SS, 913 at TT and 916 at FF in the functional mode, and the same in shift mode.
+The port budgets of the constraint files are unchanged and sign-off meets them at every corner, so each copy still keeps its side of every budget; a top that times with the models must read them again.
+The largest cost to the top of each port group, in ps, is a later setup or hold requirement at an input, or a later latest or earlier earliest output (``build/l4_lp/arcs/summary.tsv``, written by ``scripts/lp_arcs_summary.py``); a negative figure is a gain:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Ports
+     - Arc
+     - SS
+     - TT
+     - FF
+   * - ``req_valid``, ``req_meter``, ``req_length``, ``req_color``
+     - setup
+     - +20.7
+     - +15.8
+     - +13.7
+   * - 
+     - hold
+     - +6.9
+     - +2.2
+     - −0.8
+   * - ``res_valid``, ``res_color``
+     - latest output
+     - +14.4
+     - +6.4
+     - +1.3
+   * - 
+     - earliest output
+     - +15.7
+     - +13.4
+     - +12.5
+   * - ``s_axi_aw*``, ``s_axi_w*``, ``s_axi_ar*``, ``s_axi_rready``, ``s_axi_bready`` (inputs)
+     - setup
+     - +76.9 (``s_axi_awaddr[2]``)
+     - +60.1
+     - +50.6
+   * - 
+     - hold
+     - +9.4 (``s_axi_awaddr``)
+     - +5.7
+     - +3.7 (``s_axi_awaddr``, ``s_axi_wstrb[1]``)
+   * - AXI outputs
+     - latest output
+     - +20.9 (``s_axi_rdata``)
+     - +12.8
+     - +9.1
+   * - 
+     - earliest output
+     - +52.6 (``s_axi_awready``)
+     - +35.8
+     - +26.4
+   * - ``rst_n``, ``axi_rst_n``
+     - setup
+     - +23.5
+     - +15.7
+     - +12.8
+   * - 
+     - hold
+     - −9.5
+     - −6.8
+     - −5.4
+   * - ``timebase``
+     - setup
+     - +7.7
+     - +5.5
+     - +5.2
+   * - 
+     - hold
+     - +10.2
+     - +3.4
+     - +1.2
+   * - ``scan_in``
+     - setup
+     - +24.3
+     - +19.7
+     - +17.6
+   * - 
+     - hold
+     - +6.4
+     - +1.7
+     - −0.1
+   * - ``scan_out``
+     - latest output
+     - +36.3
+     - +21.9
+     - +13.9
+   * - 
+     - earliest output
+     - +28.3
+     - +18.7
+     - +13.6
+
+Hold requirements at the inputs rise by at most 3.7 ps at FF, and the earliest AXI outputs come up to 26.4 ps earlier at FF (``s_axi_awready``), which the top's hold at their receivers must take.
+
+Scan
+~~~~
+
+The eight chains keep 684 flops each, but their order is new: the chains are stitched again on the new placement and dealt out by clock leaf before the hold repair.
+Chains 2, 3 and 4 now pass from the ``clk`` tree to the ``axi_clk`` tree through a lockup latch each (``scan_lockup_2_0``, ``scan_lockup_3_1``, ``scan_lockup_4_2``), three in all (chains 3 and 4 in release 1.3), so ``scan_out[2]`` is launched by ``axi_clk`` and its clock-to-output arcs in the models count from ``axi_clk`` (from ``clk`` before), as those of ``scan_out[3]`` and ``scan_out[4]`` do.
+The constraint files still budget ``scan_out[2]`` on ``clk``, as every scan output, and sign-off meets the budget in both modes.
+The test patterns must be generated again from the release's netlist.
+
+Clock insertion
+~~~~~~~~~~~~~~~
+
+Sign-off's ``clock_latency_ns`` is 0.1866 ns against release 1.4's 0.1868 ns, within the release's goal of 0.182 to 0.192 ns.
+That figure is the later of the two clocks' mean arrivals at SS, which is ``clk``'s in release 1.4 and ``axi_clk``'s here.
+By clock, sign-off's mean arrivals at the registers are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - SS
+     - TT
+     - FF
+   * - ``clk``, release 1.4 and 1.5
+     - 186.8 and 183.4 ps (−3.5)
+     - 136.3 and 132.0 ps (−4.3)
+     - 109.0 and 104.0 ps (−5.0)
+   * - ``axi_clk``, release 1.4 and 1.5
+     - 184.0 and 186.6 ps (+2.7)
+     - 135.6 and 137.3 ps (+1.7)
+     - 107.5 and 108.6 ps (+1.0)
+
+A top whose tree is balanced to release 1.4's ``clk`` insertion sees each copy's ``clk`` registers 3.5 to 5.0 ps earlier, within the port budgets' skew allowance of 62.5 ps; the port registers lie within 9.3 ps of the mean (``port_skew_ns``, 10.5 ps in release 1.4).
+The models' own clock-tree arcs move by the same few ps: ``clk``'s latest arrival in the FF model is 7.0 ps earlier (109.5 against 116.5 ps), and ``axi_clk``'s within 2.5 ps at every corner.
+
+Power
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.4
+     - Release 1.5
+   * - Power of the bench's workload run at TT, one copy
+     - 21.25 mW
+     - 19.97 mW (−1.28 mW)
+   * - The same, 32 copies
+     - 679.9 mW
+     - 638.9 mW (−41.1 mW)
+   * - Of one copy, in the eight register files at their stated 1.5 mW
+     - 12.01 mW
+     - 12.01 mW
+   * - Of one copy, clock network and flip-flops
+     - 2.85 and 5.07 mW
+     - 2.13 and 4.59 mW
+   * - Static drop, worst of the two rails
+     - 9.48 mV (1.35%) on VSS
+     - 9.46 mV (1.35%) on VSS, 8.76 mV (1.25%) on VDD
+
+The saving comes from the clock gate on the configured flags, the scan chains ordered by clock leaf and a tree of smaller buffers (run lp-1, "Breakdown before and after").
+The power rests on the register files' stated 1.5 mW and on the bench's workload, in which every lane is valid every cycle; as before, chip integration should confirm the register files' power.
+
+Hold
+~~~~
+
+The release repairs hold to 13 ps at every corner, 3 ps more than release 1.4, because sign-off's extraction gives the wires about a fifth less capacitance than the router's and reads hold up to 2.2 ps lower (run lp-hold).
+Sign-off gives 12.0 ps at FF (11.0 ps in release 1.4), the views alone 13.0 ps, and the session that writes the FF model 11.9 ps.
+As before, the top should time at least one copy flat before it trusts the models for hold.
+
+Taking release 1.5 into a top that holds release 1.4
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+- Take again: the GDS for the merge, both netlists, the three SPEF files, all six models, the DEF and the spare list, and the two constraint files, whose reference registers are new.
+- Keep: the LEF, the floorplan, the placement of the 32 copies, their pin access, their supply connections and the feed points.
+- Run again at the top: timing with the new models and flat timing of at least one copy at FF for hold, the clock tree's balance against the copies' ``clk`` insertion (3.5 to 5.0 ps earlier), DRC and LVS on the merged GDS, and the test patterns for the new chain order.
+- Re-cut every mask of each copy: this is a base-layer revision.
+- The 200 spares and 60 ties stand open for a later metal-only ECO on release 1.5's layout; release 1.4's functional hold buffers and its used spares do not exist here.
 
 Views of release 1.0
 --------------------
