@@ -1138,6 +1138,7 @@ Hold
 The release repairs hold to 13 ps at every corner (10 ps in releases 1.3 and 1.4), and input ports to 4 ps more at the tree stage.
 On the trials sign-off read hold up to 1.4 ps below the flow's own last timing, between flops under different clock gates and on input ports, and the flow's sessions with both corners read the input ports up to 3 ps better still, since the port budgets take one reference register for both corners.
 With 10 ps and no allowance a trial left 10.4 ps in sign-off, and with 12 ps one left 10.6 ps (runs lp-trial and lp-1).
+Run lp-hold reported the three worst such paths of run lp-1's layout in the flow's session and in sign-off's: clock arrivals, pessimism removal, derates, uncertainty and the library's hold times agree, and the difference is the extraction. Sign-off's extraction gives the wires about a fifth less capacitance than the router's (18.7 against 22.0 pF in all), so data arrive sooner; read with sign-off's SPEF, the flow's session gives all three paths within 0.1 ps of sign-off. No setting of the flow reaches the router's extraction, so the margin carries the difference: register paths near the margin lose up to 1.3 ps and input ports up to 2.2 ps, which the 13 ps and the 4 ps port allowance cover on this layout. The 13 ps stays.
 
 How it is made
 ~~~~~~~~~~~~~~
