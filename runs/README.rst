@@ -295,8 +295,8 @@ Each run that decided something has a record in this folder. Figures at placemen
      - not run
      - as release-1.4
    * - `lp-trial <lp-trial.rst>`_
-     - d1fb1e7
-     - Release 1.5's levers one at a time and together on 14 trial layouts, sign-off's slack, clocks and power on each; ``slew55`` stopped in the route stage
+     - d1fb1e7; 14367df for ``access`` and ``rtl_access``
+     - Release 1.5's levers one at a time and together on 16 trial layouts, sign-off's slack, clocks and power on each; ``slew55`` stopped in the route stage; lever 6 (the access unit's gates) not kept
      - +86.6 to +110.3 (sign-off, SS)
      - 0.0
      - +10.4 to +12.8 (FF)
@@ -312,3 +312,21 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - 0
      - 3,841.0 cells, 61.2% in sign-off
+   * - `lp-hold <lp-hold.rst>`_
+     - ceb9cf0 to d0adfc1, on lp-1's layout
+     - The three worst hold paths that sign-off reads below the flow, in both sessions side by side; the cause is the extraction, and the 13 ps repair stays
+     - not reported
+     - 0.0
+     - +12.0 (FF, sign-off), +13.0 (flow)
+     - 0
+     - not run
+     - as lp-1
+   * - `lp-views <lp-views.rst>`_
+     - ceb9cf0 to 858a8f0, on lp-1's layout
+     - Release 1.5's hand-off views and their checks, and the port arcs against release 1.4's models
+     - not reported
+     - 0.0
+     - +13.0 (FF, views alone)
+     - 0
+     - not run
+     - as lp-1
