@@ -223,7 +223,7 @@ lp-arcs: lp-views eco2-views
 	python3 scripts/lp_arcs_summary.py $(LP_VIEW_ARCS)/arcs.tsv --out $(LP_VIEW_ARCS)/summary.tsv
 
 # Unread arc type and renamed pin
-check-lp-arcs-fault: lp-views eco2-views
+check-lp-arcs-fault: lp-arcs
 	@mkdir -p $(LP_VIEW_ARCS)/faults
 	sed '0,/timing_type : setup_rising;/s//timing_type : recovery_rising;/' $(LP_VIEWS)/mtr_ss.lib > $(LP_VIEW_ARCS)/faults/unread_arc.lib
 	! cmp -s $(LP_VIEWS)/mtr_ss.lib $(LP_VIEW_ARCS)/faults/unread_arc.lib
