@@ -242,24 +242,24 @@ Rows P1 to P5 come from that review.
      - A power goal fixed before anything was measured (19.85 mW, 1.40 mW off our 9.24 mW) can't be relaxed once locked. By the kit's Liberty the flip-flops' clock pins take 2.5 to 3.0 mW for about 5,000 flip-flops at 800 MHz, and the workload keeps every stage's clock gate open, so the plausible savings are 0.6 to 1.1 mW.
      - high
      - A breakdown of release 1.4's power and a trial of each lever come first. The goal on ``power_mw`` is set from what they measure and locked before closure, as the derivative's outline was.
-     - the breakdown of run lp-breakdown (``make lp-breakdown``, shown failing by ``make check-lp-breakdown-fault``), the lever trials of run lp-trial, and the goal proposed from them in run lp-1
+     - the breakdown of run lp-breakdown (``make lp-breakdown``, shown failing by ``make check-lp-breakdown-fault``), the lever trials of run lp-trial (with lever 6, tried and not kept), the goal of at most 20.0 mW locked from run lp-1's figure, and ``power_mw`` 19.965 mW against it in run release-1.5
    * - P2
      - At FF the kit's RVT BUFx2 is only about 1.2 times slower than LVT, so it does not replace a chain of hold buffers. Release 1.0's hold buffers sat mostly at the register files' write inputs, which need 50 ps of hold, and a scan hop inside one clock leaf needs no buffer at all.
      - medium
      - No flavour swap of hold buffers. The breakdown gives register-file inputs a class of their own, and the first lever clocks the register files earlier within the 30 ps macro check.
-     - the hold-buffer classes of runs lp-breakdown, lp-trial and lp-1, and the macro clock check (``make lp-checks``)
+     - the hold-buffer classes of runs lp-breakdown, lp-trial and lp-1 (register-file inputs 115 in release 1.4, 144 in release 1.5; lever 1 not kept, run lp-trial), and the macro clock check (``make lp-checks``) in run release-1.5
    * - P3
      - The frozen tree stage builds the tree, pads the crossing and repairs hold in one script, so a restitch after it leaves the old hop buffers switching and the route stage buffers the new hops. The stage passes only the buffer list, root and skew to the tree builder, so settings can't ask for other clusters.
      - medium
      - The release has its own tree stage, which repeats the frozen steps in order with its changes, with the chains fixed before the hold repair. The README lists it as repeated frozen code.
-     - the release's flow (``derivative/l4_lp/tree.tcl``) and the hold-buffer counts of runs lp-trial and lp-1
+     - the release's flow (``derivative/l4_lp/tree.tcl``) and the hold-buffer counts of runs lp-trial and lp-1 (scan-hop buffers 2,868 in release 1.4, 271 in release 1.5), and the scan-shift simulation through every chain in run release-1.5
    * - P4
      - Releases 1.3 and 1.4 leave 11.1 and 11.0 ps of hold in sign-off, and the FF model reads 0.7 ps less, so a goal of 10 ps lets a layout leave the top about 9.3 ps. A shorter tree clocks every copy's port registers 25 to 35 ps earlier than the chip's tree was balanced for, and nothing held the insertion.
      - medium
      - The locked goal on ``hold_slack_ns`` is 11 ps. A shorter tree is padded at its root back to release 1.4's insertion, and a goal on ``clock_latency_ns`` near release 1.4's joins the lock with the power goal.
-     - the hold goal in sign-off, the insertion padding of the tree stage, and ``clock_latency_ns`` in runs lp-trial and lp-1
+     - the hold goal in sign-off (12.0 ps at FF in run release-1.5; 13.0 ps from the views alone, run lp-views), the hold margin's cause in run lp-hold, the insertion padding of the tree stage, and the ``clock_latency_ns`` goal (0.1866 ns in run release-1.5); the figure is the later clock's mean arrival, and ``clk``'s own is 3.5 ps earlier than release 1.4's at SS (integration notes, "Release 1.5: power recovery on the copies")
    * - P5
      - Only the workload was to be locked. At SS the kit's switching energy is about 0.8 of TT's, so our share would fall to about 7.8 mW with no change to the design, and a window of the run could pick its quietest part.
      - low
      - The locked limits fix the power's workload and its corner (TT). A goal on ``workload_ns`` equal to release 1.4's joins the lock with the power goal.
-     - the locked limits, held by the lock check, and ``workload_ns`` in runs lp-breakdown and lp-1
+     - the locked limits, held by the lock check, and the ``workload_ns`` goal (5,960 ns in runs lp-breakdown, lp-1 and release-1.5)

@@ -330,3 +330,21 @@ Each run that decided something has a record in this folder. Figures at placemen
      - 0
      - not run
      - as lp-1
+   * - `lp-drc-cover <lp-drc-cover.rst>`_
+     - 81ff39b, on lp-1's layout
+     - Sign-off's DRC draw and seeds 3 to 65 on release 1.5's layout: no marker in a judged rule in 64 draws, 107 of 117 windows read
+     - not reported
+     - 0.0
+     - not reported
+     - 0
+     - 0
+     - as lp-1
+   * - `release-1.5 <release-1.5.rst>`_
+     - 5336ecd, clean checkout
+     - Release 1.5: ``make signoff`` with all six configurations and ``--release`` of ``mtr_l4_lp``, all SIGNOFF PASS, DEF equal to lp-1's
+     - +119.5
+     - 0.0
+     - +12.0 (FF)
+     - 0
+     - 0
+     - 3,841.0 cells, 61.2% in sign-off
