@@ -43,6 +43,12 @@ Verdicts
 
     SIGNOFF PASS mtr_l4_lp: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
+``signoff run signoff/mtr_l4_lp.toml --only lock`` on main, after the records were committed::
+
+    PASS  lock         3 of 3 items passed, 0 s
+
+Asked for the lock group alone, the run ends ``SIGNOFF PARTIAL`` and lists every other group as not run. Copying the locked files in again (``rsync -rl --exclude pending``, compared by content) changed no file.
+
 Item counts of ``mtr_l4_lp``, every group in both modes and at the three corners; the ``--release`` run gave the same counts:
 
 .. list-table::
