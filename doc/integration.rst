@@ -621,8 +621,8 @@ Resets
 - ``axi_rst_n`` is synchronous to ``axi_clk`` and must stay low for at least one ``axi_clk`` cycle.
 - Both resets must be applied together at power-up.
 - Either reset may be applied alone later, with the effects given in the interface note, "Resets". The memories keep their contents through both, so software must write all meter configurations again after a core reset.
-- After a core reset, a request may come at the first edge that registers ``rst_n`` high. Until software has configured its meter again, the request returns red and changes nothing. Release 1.0 returned the input color instead, so its traffic passed unpoliced until the tables were written again.
-- After an AXI reset, the slave raises ``s_axi_awready`` and ``s_axi_arready`` once no operation remains on the core side. The first transfer needs only the handshake.
+- After a core reset, a request may come at the first edge that samples ``rst_n`` high. Until software has configured its meter again, the request returns red and changes nothing. Release 1.0 returned the input color instead, so its traffic passed unpoliced until the tables were written again.
+- After an AXI reset, the slave takes transfers again once no operation remains on the core side, at the edges given in the interface note, "AXI reset". The first transfer needs only the handshake.
 - After both resets together, the slave raises its ready signals once the core side is empty and the released core reset has been registered into the AXI domain. Software configures every meter first, and the match stages may send requests at once.
 
 Time base

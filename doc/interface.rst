@@ -44,7 +44,9 @@ Clocks and resets
      - 1
      - AXI reset, active low, synchronous to ``axi_clk``. Must be held low for at least one ``axi_clk`` cycle.
 
-Both resets are registered once at the pin before use, so a reset takes effect one cycle of its clock after the edge that samples it low, and ends one cycle after the edge that samples it high.
+Both resets are registered once at the pin before use, so the logic is held in reset at each edge after the one that samples the reset low, up to and including the one that samples it high.
+Edges are counted in ``clk`` edges, and every ``axi_clk`` edge is also a ``clk`` edge.
+For a core reset, E is the first ``clk`` edge that samples ``rst_n`` low and F the first after it that samples ``rst_n`` high. For an AXI reset, A and B are the ``axi_clk`` edges that do the same for ``axi_rst_n``.
 Each reset is also registered into the other clock domain.
 The block's maximum skew between the ``clk`` and ``axi_clk`` ports is given in the integration notes.
 
@@ -169,11 +171,10 @@ Lane idle cycles
 
 An idle cycle of a lane is one whose edge samples ``req_valid`` low.
 A waiting AXI operation and the refresh sweep share the idle cycles.
-When both wait, they alternate; otherwise the one waiting takes the cycle.
+A waiting AXI operation takes an idle cycle if the sweep took the lane's previous one, or if none has been taken since the core reset. Otherwise the sweep takes it.
 The sweep visits meters 0 to 127 in turn, one at each idle cycle that it takes, and issues a refresh only to a configured meter.
-A core reset returns it to meter 0: the first idle cycle that the sweep takes after the reset visits meter 0, and the *k*-th visits meter *k* mod 128.
-Its place is therefore the lane's idle cycles since the reset, less those that AXI operations took, modulo 128.
-Every release behaves so. The bench of release 1.4 computes the place from these two counts, brings each lane to the first of twelve drained meters in a row, keeps the lane busy for more than a time-base wrap but for twelve idle cycles, and checks that those twelve refresh the twelve meters one after the other.
+A core reset returns it to meter 0: the first idle cycle that the sweep takes from F on visits meter 0, an idle cycle at F included, and the *k*-th visits meter *k* mod 128.
+Its place is therefore the lane's idle cycles from F on, less those that AXI operations took, modulo 128.
 
 The sweep takes at least every second idle cycle, so every configured meter is refreshed at least once in any 256 idle cycles of its lane, whatever the AXI load.
 With at least one idle cycle in every 64 cycles, that is within 2^14 cycles. The time base advances at most once per cycle, so every configured meter is refreshed within 2^15 ticks, well inside the time-base wrap of 2^16 ticks.
@@ -187,7 +188,11 @@ AXI4-Lite slave
 ---------------
 
 The slave is clocked by ``axi_clk``. It has one outstanding write and one outstanding read.
-It takes AW and W together: ``s_axi_awready`` and ``s_axi_wready`` rise together, in the cycle after both valids are seen high.
+It takes AW and W together: ``s_axi_awready`` and ``s_axi_wready`` rise together, in the cycle after the first ``axi_clk`` edge that sees both valids high with no write owed.
+That edge is at the earliest the one after the previous write's B handshake.
+``s_axi_arready`` rises in the same way for a read.
+A transfer of one direction is taken while one of the other direction waits.
+A response that needs no lane operation (a lower-half configuration write, an upper-half state read, and every SLVERR and DECERR) is raised at the handshake edge.
 
 .. list-table::
    :header-rows: 1
@@ -362,7 +367,8 @@ Reads
 ~~~~~
 
 A read of the lower half of a state word starts a state read in the lane, returns word bits 31:0, and stores word bits 63:32 in a read holding register.
-A read of the upper half of a state word returns the read holding register, from the most recent lower-half read of any address, without a lane operation.
+A read of the upper half of a state word returns the read holding register without a lane operation.
+The register holds the upper half from the most recent lower-half state read answered OKAY, of any lane and meter. No other read changes it.
 The read holding register is 0 after either reset.
 
 ``s_axi_rdata`` is 0 after an AXI reset and takes a new value only when a response is raised on ``s_axi_rvalid``.
@@ -418,7 +424,7 @@ Requests that meet
    * - AXI write and AXI read to different lanes
      - Independent, and either may complete first
    * - AXI operations and the refresh sweep on one lane
-     - They alternate when both wait
+     - They share the idle cycles as given in "Lane idle cycles"
 
 Resets
 ------
@@ -426,22 +432,28 @@ Resets
 Core reset (``rst_n`` low)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-- Every request in a lane pipeline is dropped, and ``res_valid`` is low from the cycle after the reset is registered until nine cycles after the first request that follows the reset.
+- The result loaded at E is still given. Every later result of a request sampled before F is dropped, so ``res_valid`` is low from edge E + 1 until the result of the first request sampled at F or later.
 - Every configured flag is cleared. The memories keep their contents.
-- The AXI slave holds ``s_axi_awready``, ``s_axi_wready`` and ``s_axi_arready`` low while the core reset, registered into the AXI domain, is asserted.
-- An AXI transfer that the slave has already accepted completes with SLVERR and zero data. The configuration write that it carried may or may not have reached the lane, and if it did, the core reset cleared its configured flag.
-- A request sampled at the first edge that registers ``rst_n`` high is taken normally. Its meter is unconfigured unless a configuration write of that meter has entered the lane since, so the request returns red and changes nothing. Release 1.0 returned the input color (3 as red). The color-aware bit that the configuration memory still holds from before the reset has no effect on this result.
+- The AXI slave sees the core reset at every ``axi_clk`` edge after E, up to and including F.
+  Every response that it raises at those edges is SLVERR (with zero data for a read), or DECERR for an address outside the map.
+  This includes an operation that was waiting or in flight. Its configuration write may or may not have reached the lane, and if it did, the core reset cleared its configured flag.
+  The slave takes a transfer at the first of those edges only if its readies were already high, and it takes none at a later one.
+  The readies are first sampled high again at the second ``axi_clk`` edge after F.
+- The write holding register keeps its data.
+- A request sampled at F is taken normally. Its meter is unconfigured unless a configuration write of that meter has entered the lane since, so the request returns red and changes nothing. Release 1.0 returned the input color (3 as red). The color-aware bit that the configuration memory still holds from before the reset has no effect on this result.
 
 AXI reset (``axi_rst_n`` low)
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 - The slave returns to idle. Any response that is owed is dropped, ``s_axi_bvalid`` and ``s_axi_rvalid`` fall, and both holding registers are cleared.
-- An AXI operation that has not yet entered a lane pipeline is cancelled.
+- An AXI operation that has not taken an idle cycle of its lane at or before A is cancelled.
 - An operation already in a pipeline completes there, changing its meter as usual, but its reply is dropped.
 - The slave holds ``s_axi_awready`` and ``s_axi_arready`` low until no operation remains on the core side, and then accepts transfers normally.
-  It leaves this drain at the first ``axi_clk`` edge that finds no operation waiting or in flight on the core side, and a transfer whose valids are high by then gets its ready at the next ``axi_clk`` edge.
-  When the last operation is a state read whose reply is loaded into the lane's last pipeline stage at a ``clk`` edge *r* that is also an ``axi_clk`` edge, the readies are low at every ``axi_clk`` edge up to *r* + 4 and are first sampled high at *r* + 6.
-  Every release behaves so, and the bench of release 1.4 checks the edge *r* + 6 on four such reads.
+  It leaves this drain at the first ``axi_clk`` edge after B that finds no operation waiting or in flight on the core side.
+  At the next ``axi_clk`` edge it raises the readies of a transfer whose valids are high, and it takes the transfer at the ``axi_clk`` edge after that.
+  With the core side empty, the readies are first sampled high at the third ``axi_clk`` edge after B.
+  When the last operation is a state read that took the idle cycle of edge *n*, and *n* + 9 is an ``axi_clk`` edge, the readies are low at every ``axi_clk`` edge up to *n* + 13.
+  They are first sampled high at *n* + 15, or at the third ``axi_clk`` edge after B if that is later.
 - Lanes keep metering throughout, and no result is changed or lost.
 
 Both resets together

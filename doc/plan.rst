@@ -159,8 +159,7 @@ The refill counts periods modulo 2^(16-g), which is exact while a meter sees som
 
 The slot fills a lane's idle cycles with a refresh sweep.
 The sweep visits meters 0 to 127 in turn, one at each idle cycle that it takes, and issues a refresh only to a configured meter (a turn on an unconfigured meter is spent all the same).
-When an AXI operation and the sweep both wait, the slot alternates between them.
-The sweep therefore takes at least one of any two consecutive idle cycles, and visits each meter again within 256 idle cycles of its lane.
+A waiting AXI operation and the sweep share the idle cycles by the rule of the interface note, "Lane idle cycles", under which the sweep takes at least one of any two consecutive idle cycles, and visits each meter again within 256 idle cycles of its lane.
 With at least one idle cycle in any 64 cycles that is at most 2^14 cycles, and so at most 2^14 ticks.
 We state the guarantee as 2^15 ticks, a factor of two inside the 2^16-tick wrap, whatever the AXI load.
 
